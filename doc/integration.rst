@@ -1,0 +1,66 @@
+Integrating Baselard-PCP
+========================
+
+Baselard-PCP is delivered as a hard block for the chip's top level. This page tells you what you get,
+how to place and connect it, and what the top level must provide.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff/`` from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Use
+   * - baselard_pcp.gds
+     - Layout for the chip's GDS merge
+   * - baselard_pcp.lef
+     - Abstract for placement and routing at the top
+   * - baselard_pcp_ss_100C_1v60.lib, baselard_pcp_ff_n40C_1v95.lib, baselard_pcp_tt_025C_1v80.lib
+     - Timing models, each written in a session with that corner alone
+   * - baselard_pcp.v
+     - Final netlist
+   * - baselard_pcp_CORNER.spef
+     - Parasitics for flat timing at the top
+   * - baselard_pcp_func.sdc, baselard_pcp_shift.sdc
+     - Block constraints by mode
+   * - pin_order.csv
+     - Pin order along the south edge
+
+Timing figures that involve the SRAMs rest on their typical Liberty with a 10% derate, so they are
+estimates.
+
+Placement and pins
+------------------
+
+Every pin is on the south edge. From west to east the groups are the input pixels, control and test,
+AXI4-Lite and the output pixels, each in its neighbour's bit order. Place the block with its south edge
+facing the receiver, the host bus and the transmitter.
+
+Clocks
+------
+
+Drive clk_core from the chip PLL at 82.5 MHz. clk_cfg is an output: it is clk_core divided by two and
+must clock the AXI4-Lite master, so that the master runs in phase with the slave and stops with it in
+standby. clk_rx and clk_tx come from the PHYs and are asynchronous to clk_core. The I/O budgets assume
+an insertion delay of at most 3.5 ns in every domain and 4.0 ns for clk_cfg from clk_core's pin.
+
+In scan shift, drive the chip's test clock into clk_core, clk_rx and clk_tx, with test_mode and scan_en
+high. clk_cfg then follows clk_core.
+
+Reset and standby
+-----------------
+
+rst_n can assert at any time, with or without clocks, and must stay low for at least 50 ns. The block
+releases each domain itself. For standby, raise stby_req and wait for stby_ack before you stop
+clk_core. Restart clk_core before you lower stby_req.
+
+Power
+-----
+
+The met5 straps are the block's supply pins (vccd1 and vssd1), to be joined by the chip's grid at their
+west and east ends. The block's static IR drop limit is 3% per rail with 8 mW per SRAM macro. The chip
+grid's drop adds to it, so the chip's budget must leave that share to the block.
