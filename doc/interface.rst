@@ -132,7 +132,10 @@ The block samples rx_pixel0, rx_pixel1, rx_de, rx_hs and rx_vs at every rising e
 * A frame must have exactly HEIGHT lines of exactly WIDTH / 2 pairs (register GEOMETRY).
 
 A frame that breaks any of these rules is abandoned. The block sets GEOMETRY or BLANKING in
-IRQ_STATUS, drops the rest of the frame and starts again with the next frame. A frame is also
+IRQ_STATUS, drops the rest of the frame and starts again with the next frame. Lines beyond HEIGHT
+are the exception: the frame is already complete and is sent whole, and the extra lines are dropped
+with GEOMETRY set. A frame whose first pair follows too short a vertical blanking sets BLANKING and
+is dropped before it starts, so DROP_COUNT does not count it. A frame is also
 abandoned when the input FIFO overflows (OVERFLOW), when the lock is lost (LOCK_LOST) and when the
 block enters standby.
 
@@ -170,8 +173,8 @@ Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. 
    * - 0x0000
      - ID
      - RO
-     - 0x5043_0110
-     - [31:16] 0x5043, [15:8] version 1, [7:0] SEGMENTS (16 as built)
+     - 0x5043_0108
+     - [31:16] 0x5043, [15:8] version 1, [7:0] SEGMENTS (8 as built)
    * - 0x0004
      - CTRL
      - RW
@@ -221,7 +224,7 @@ Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. 
      - DROP_COUNT
      - RO
      - 0
-     - Frames abandoned, wraps
+     - Frames abandoned after their first pair was read, wraps
    * - 0x002C
      - PERF_PAIRS
      - RO, write clears
@@ -279,7 +282,9 @@ Memory banks
      - As banks 5 and 6, signed bytes
 
 The memories have no reset, so you must write every word that a frame uses before the frame. Words
-that no frame uses (above 509 or 278) can be written and read like the others.
+that no frame uses (above 509 or 278) can be written and read like the others. The columns and the
+zone gain of a frame's first line are fetched only once the frame's first pair has arrived, so every
+write made in the vertical blanking before it reaches the whole frame.
 
 Aging window
 ^^^^^^^^^^^^

@@ -1,6 +1,6 @@
 // Baselard-PCP top level
 module baselard_pcp #(
-  parameter int SEGMENTS = 16
+  parameter int SEGMENTS = 8
 ) (
   input  logic        clk_rx,
   input  logic [29:0] rx_pixel0,

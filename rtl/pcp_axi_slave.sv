@@ -1,6 +1,6 @@
 // AXI4-Lite configuration slave
 module pcp_axi_slave #(
-  parameter int SEGMENTS = 16
+  parameter int SEGMENTS = 8
 ) (
   input  logic        clk_cfg,
   input  logic        rst_cfg_n,

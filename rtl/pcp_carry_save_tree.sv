@@ -25,18 +25,23 @@ module pcp_carry_save_tree #(
     logic [NEXT_ROWS-1:0][WIDTH-1:0] next_rows;
 
     // Compress each group of three rows to two
+    // Full adders are placed as kit cells, since mapped from gates each one costs five or more cells.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [WIDTH-1:0] a;
-      logic [WIDTH-1:0] b;
-      logic [WIDTH-1:0] c;
-      logic [WIDTH-2:0] majority;
+      logic [WIDTH-1:0] sum;
+      logic [WIDTH-1:0] carry;
 
-      assign a = rows[3*g];
-      assign b = rows[3*g+1];
-      assign c = rows[3*g+2];
-      assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
-      assign next_rows[2*g] = a ^ b ^ c;
-      assign next_rows[2*g+1] = {majority, 1'b0};
+      for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+        sky130_fd_sc_hd__fa_1 u_adder (
+          .A    (rows[3*g][bit_index]),
+          .B    (rows[3*g+1][bit_index]),
+          .CIN  (rows[3*g+2][bit_index]),
+          .SUM  (sum[bit_index]),
+          .COUT (carry[bit_index])
+        );
+      end
+
+      assign next_rows[2*g] = sum;
+      assign next_rows[2*g+1] = {carry[WIDTH-2:0], 1'b0};
     end
 
     // Pass the remaining rows down

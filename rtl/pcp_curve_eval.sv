@@ -1,7 +1,7 @@
 // Piecewise-linear curve evaluator
 
 module pcp_curve_eval #(
-  parameter int SEGMENTS = 16,
+  parameter int SEGMENTS = 8,
   parameter int INPUT_WIDTH = 10,
   parameter int BASE_WIDTH = 16,
   parameter int SHIFT = 4,

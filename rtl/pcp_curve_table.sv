@@ -1,7 +1,7 @@
 // Transfer curve knot table
 
 module pcp_curve_table #(
-  parameter int SEGMENTS = 16,
+  parameter int SEGMENTS = 8,
   parameter int CURVE = 0,
   parameter int X_WIDTH = 10,
   parameter int BASE_WIDTH = 16

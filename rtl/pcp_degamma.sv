@@ -1,7 +1,7 @@
 // Degamma curves and evaluators
 
 module pcp_degamma #(
-  parameter int SEGMENTS = 16
+  parameter int SEGMENTS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

@@ -112,7 +112,7 @@ module pcp_frame_ctrl (
   assign start_ok = gap_done & pipe_empty & !peak_busy & !flush_busy & line0_requested & demura_ready & head_valid;
   assign can_read = credit_ok & demura_ready & gap_done;
   assign frame_done = read_pair & head_eol & y_last;
-  assign request_line0 = (state != FRAME) & !line0_requested & !line_req & pipe_empty & !peak_busy;
+  assign request_line0 = (state == WAIT) & !line0_requested & !line_req & pipe_empty & !peak_busy;
 
   // Step the frame state
   always_comb begin
@@ -314,18 +314,20 @@ module pcp_frame_ctrl (
   end
 
   // Request the demura lines
-  // Mark line 0 requested only after line_req has been sampled, because demura_ready still shows
-  // the previous request in the cycle of the pulse.
+  // Line 0 is fetched only once the frame's first entry waits at the head, so that host writes
+  // made anywhere in the vertical blanking reach the whole frame. Mark it requested only after
+  // line_req has been sampled, because demura_ready still shows the previous request in the cycle
+  // of the pulse.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       line_req <= 1'b0;
       line0_requested <= 1'b0;
     end else begin
       line_req <= request_line0 | (read_pair & head_eol & !y_last);
-      if (line_req & (state != FRAME)) begin
-        line0_requested <= 1'b1;
-      end else if (state == WAIT && state_next == FRAME) begin
+      if (state != WAIT || state_next != WAIT) begin
         line0_requested <= 1'b0;
+      end else if (line_req) begin
+        line0_requested <= 1'b1;
       end
     end
   end

@@ -34,6 +34,8 @@ module pcp_output_fifo (
   logic                flush_req;
   logic                frame_open;
   logic [PTR_BITS-1:0] frame_start;
+  logic [PTR_BITS-1:0] frame_written;
+  logic                start_unread;
   logic [PTR_BITS-1:0] start_bin;
   logic [PTR_BITS-1:0] flush_bin;
   logic                ack_core;
@@ -115,19 +117,30 @@ module pcp_output_fifo (
   end
 
   // Track where the frame being written starts
+  // The count saturates at the depth: a frame that has written that many entries has its start
+  // outside the FIFO, and its range then begins at the read pointer.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_open <= 1'b0;
       frame_start <= '0;
+      frame_written <= '0;
     end else if (flush) begin
       frame_open <= 1'b0;
     end else if (wr_en) begin
       if (wr_data[80]) begin
         frame_start <= wr_bin;
+        frame_written <= 6'd1;
+      end else if (frame_written != 6'(DEPTH)) begin
+        frame_written <= frame_written + 6'd1;
       end
       frame_open <= ~wr_last;
     end
   end
+
+  // Find whether the frame's first entry is still unread
+  // The synchronized read pointer lags the real one, so a range that starts there only covers
+  // entries that the transmit side has not passed yet.
+  assign start_unread = (frame_written != 6'(DEPTH)) && ((wr_bin - rd_bin_core) >= frame_written);
 
   // Publish the abandoned range with a toggle
   // start_bin and flush_bin stay fixed until the acknowledge returns, so the transmit
@@ -140,7 +153,13 @@ module pcp_output_fifo (
       flush_bin <= '0;
     end else if (flush && !flush_pending) begin
       flush_req <= ~flush_req;
-      start_bin <= frame_open ? frame_start : wr_bin_next;
+      if (!frame_open) begin
+        start_bin <= wr_bin_next;
+      end else if (start_unread) begin
+        start_bin <= frame_start;
+      end else begin
+        start_bin <= rd_bin_core;
+      end
       flush_bin <= wr_bin_next;
     end
   end

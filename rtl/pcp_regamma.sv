@@ -1,7 +1,7 @@
 // Regamma curves and evaluators
 
 module pcp_regamma #(
-  parameter int SEGMENTS = 16
+  parameter int SEGMENTS = 8
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,

@@ -1,0 +1,114 @@
+# Baselard-PCP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PROJECT_ROOT := $(abspath .)
+BUILD := $(PROJECT_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES := 6
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+export PROJECT_ROOT BUILD PDK_ROOT FLOW_HOME NUM_CORES
+
+# SRAM views
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF := $(BUILD)/sram/$(SRAM).lef
+SRAM_LIB := $(BUILD)/sram/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB_FAST := $(BUILD)/sram/$(SRAM)_TT_1p8V_25C_fast.lib
+export SRAM_LEF SRAM_LIB SRAM_LIB_FAST
+
+# Stage inputs
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk constraints/baselard_pcp_func.sdc
+SETUP_INPUTS := flow/scripts/setup.tcl constraints/baselard_pcp_func.sdc
+FLOORPLAN_INPUTS := flow/scripts/floorplan.tcl flow/pin_order.csv $(SETUP_INPUTS)
+SCAN_INPUTS := flow/scripts/scan.tcl $(SETUP_INPUTS)
+PDN_INPUTS := flow/scripts/pdn.tcl $(SETUP_INPUTS)
+PLACE_INPUTS := flow/scripts/place.tcl $(SETUP_INPUTS)
+REPORT_INPUTS := flow/scripts/report.tcl $(SETUP_INPUTS)
+
+.PHONY: all synth floorplan scan pdn place report check-floorplan early bench ci clean-flow
+
+all: report check-floorplan
+
+# Run one stage when its inputs changed
+# A stage's stamp holds a hash of its input files and of the stage stamp before it, so a stage runs
+# again only when its own inputs or an earlier stage's content changed, whatever the file dates say.
+# $(1) stage, $(2) stamp before, $(3) inputs, $(4) output, $(5) command
+define stage
+	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
+	@hash=$$( { cat $(2) /dev/null; for f in $(3); do echo "$$f"; cat "$$f"; done; } | sha256sum | cut -c1-32 ); \
+	if [ -f $(4) ] && [ "$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(notdir $(4))"; \
+	else \
+	  rm -f $(BUILD)/stamps/$(1); \
+	  echo "$(1): running, log in build/flow/logs/$(1).log"; \
+	  start=$$(date +%s); \
+	  ( $(5) ) 2>&1 | tee $(BUILD)/logs/$(1).log | grep -E '^(\[stage\]|Error|ERROR|\[ERROR)' ; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 0 ] || [ ! -f $(4) ]; then echo "$(1): failed, see build/flow/logs/$(1).log"; tail -15 $(BUILD)/logs/$(1).log; exit 1; fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(BUILD)/stamps/$(1); \
+	fi
+endef
+
+# Synthesis through ORFS
+# The SRAM copies are remade on every synthesis run, since the flow reads them by path. The fast
+# corner gets a second copy under its own library name, as one session can't load a library twice.
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	WORK_HOME=$(BUILD)/orfs FLOW_VARIANT=base PROJECT_ROOT=$(PROJECT_ROOT) BUILD_ROOT=$(BUILD) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))"
+ORFS_RESULTS := $(BUILD)/orfs/results/sky130hd/baselard_pcp/base
+
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL under rtl/"; exit 1; }
+	$(call stage,synth,,$(SYNTH_INPUTS),$(BUILD)/1_synth.odb,\
+	  mkdir -p $(BUILD)/sram && \
+	  sed -e '/max_transition *: *0\.04 *;/d' $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib > $(SRAM_LIB) && \
+	  sed -e 's/^library *(\(.*\))/library (\1_fast)/' $(SRAM_LIB) > $(SRAM_LIB_FAST) && \
+	  sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_KIT)/lef/$(SRAM).lef > $(SRAM_LEF) && \
+	  echo "[stage] synthesis of $(words $(RTL_FILES)) files" && \
+	  $(ORFS) clean_synth && $(ORFS) synth && \
+	  cp $(ORFS_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v && \
+	  grep -E '^ +[0-9]+ +[0-9.E+-]* *cells$$|Chip area' $(BUILD)/orfs/reports/sky130hd/baselard_pcp/base/synth_stat.txt | tail -2 | sed 's/^/[stage] /')
+
+# Own OpenROAD stages
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/stamps/synth,$(FLOORPLAN_INPUTS),$(BUILD)/2_1_floorplan.odb,\
+	  $(OPENROAD) flow/scripts/floorplan.tcl)
+
+scan: floorplan
+	$(call stage,scan,$(BUILD)/stamps/floorplan,$(SCAN_INPUTS),$(BUILD)/2_2_scan.odb,\
+	  $(OPENROAD) flow/scripts/scan.tcl)
+
+pdn: scan
+	$(call stage,pdn,$(BUILD)/stamps/scan,$(PDN_INPUTS),$(BUILD)/2_3_pdn.odb,\
+	  $(OPENROAD) flow/scripts/pdn.tcl)
+
+place: pdn
+	$(call stage,place,$(BUILD)/stamps/pdn,$(PLACE_INPUTS),$(BUILD)/3_place.odb,\
+	  $(OPENROAD) flow/scripts/place.tcl)
+
+report: place
+	$(call stage,report,$(BUILD)/stamps/place,$(REPORT_INPUTS),$(BUILD)/reports/timing.rpt,\
+	  $(OPENROAD) flow/scripts/report.tcl)
+
+# Floorplan targets
+check-floorplan: place
+	$(OPENROAD) scripts/floorplan_check.tcl
+
+# Sign-off before routing
+early: place
+	signoff run signoff/baselard_pcp.toml --early build/flow/3_place.odb
+
+bench:
+	signoff run signoff/baselard_pcp.toml --only lock,design,bench
+
+ci: bench place check-floorplan early
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. Each finding below gives the failing case they worked through, its
+severity, the fix now in the specification or the reason for none, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=...``) in ``design.json``. A second set of cases,
+found later by reading the plan and the requirements, follows in the same form.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - A 16-entry output FIFO caps the rate at 0.88 pairs per cycle against 0.9 arriving, and the
+       input FIFO overflows in the first line.
+     - Output FIFO of 32 pairs, input FIFO of 16.
+     - test=workload: full-width lines at 74.25, 82.5 and 80 MHz, no OVERFLOW, no lost pair, FIGURE
+       mpixels_per_s.
+   * - O2
+     - serious
+     - Two pairs of one zone with a bubble between them: forwarding keyed on the previous pair misses
+       the write that lands on the same edge as the read, and an increment is lost.
+     - Forwarding defined in cycles (distance 1, 2 and 3), whatever bubbles lie between; the port 1
+       read is suppressed when a newer sum is in flight.
+     - Assertion ``a_no_collision`` in each lane; stress sums against the model in test=workload and
+       test=aging, where the 74.25 / 82.5 rate ratio puts bubbles between pairs of one zone.
+   * - O3
+     - serious
+     - With every input registered, a held tx_ready, bready or rready sends a beat twice.
+     - Outputs come from registers whose load enable takes the ready input directly.
+     - test=workload (tx_ready held high, no duplicate pair); test=axi (bready and rready held high,
+       one beat per transfer).
+   * - O4
+     - serious
+     - The first throughput figure measured the offered input rate and could not show a slow core.
+     - FIGURE mpixels_per_s is the pipeline's own rate, from PERF_PAIRS and PERF_BUSY.
+     - test=workload, goal bench_mpixels_per_s >= 148.5.
+   * - O5
+     - minor
+     - Too little horizontal blanking starts a line before its demura columns are fetched; too little
+       vertical blanking leaves no time for the peak-gain division.
+     - Minimum blanking stated (16 and 64 clk_rx cycles); a frame below it is flagged BLANKING and
+       dropped. The core also enforces its own line and frame gaps.
+     - test=geometry: blanking at the minimum and one cycle below it.
+   * - O6
+     - minor
+     - Rewriting a curve takes many AXI writes while pairs pass with knots out of order.
+     - Curves are written in vertical blanking; a pair processed during a rewrite has an unspecified
+       value (interface page, section Curves).
+     - test=axi rewrites a curve in blanking and checks the next frame.
+   * - L1
+     - serious
+     - rx_hold toggles during scan shift and, through the rx reset synchronizer's clear, corrupts the
+       bits shifted through the rx domain.
+     - The clear is rst_n and (not rx_hold or test_mode).
+     - Scan shift simulation through every chain with an alternating pattern (not yet run, since
+       the chains are stitched in the next stage of the flow).
+   * - L2
+     - serious
+     - Lock loss with the FIFO partly full: the write side resets, the read side keeps its pointer
+       and reads stale words.
+     - rx_hold also clears the read side synchronously and is released only when it falls.
+     - test=restart and test=resets: lock loss mid-line with the FIFO partly full, output equal to the
+       model from the next frame.
+   * - L3
+     - serious
+     - A host read at the first clk_cfg edge of blanking meets the lanes' last reads and writes, and
+       its clear is undone by a forwarded write.
+     - The aging window opens only when every lane is idle and closes at the next frame's first read.
+     - test=aging: read and clear in the first cycle the window opens, SLVERR one cycle earlier, reads
+       right after reset.
+   * - L4
+     - serious
+     - Standby with an AW accepted and its W held back, or ARVALID at the request edge, cannot finish
+       within a bound.
+     - Readies lowered first, only accepted transfers finished, open handshakes kept across standby.
+     - test=standby: W late, bready low, ARVALID at the request edge; stby_ack within 64 cycles.
+   * - L5
+     - minor
+     - rx_lock falls during standby, and after restart the frozen filter lets one or two garbage pairs
+       in.
+     - Standby entry forces the filter to lost.
+     - test=restart: lock lost during standby, no pair written before the lock is seen again.
+   * - L6
+     - minor
+     - clk_tx stops in blanking, and on restart the transmitter gets stale pairs of an abandoned
+       frame.
+     - Flush of the abandoned frame's range by a toggle handshake; the first tx_sof after a restart
+       opens a complete frame.
+     - test=restart: clk_tx stopped 8 times at random phase.
+   * - B1
+     - serious
+     - Three macros and two 230 um channels exceed a 2.5 mm core, and edge macros put pins on the core
+       edge.
+     - Outline derived from the macro faces, every face with a pin facing a channel.
+     - Floorplan check script and the first placement.
+   * - B2
+     - serious
+     - Assigning most cells to a 170 um south band makes it 80% full.
+     - The band holds only pin-facing logic; the datapath stands in the vertical channels.
+     - Floorplan check script (region densities) and the first placement.
+   * - B3
+     - serious
+     - At ss the compensation and regamma stages need more logic than a cycle holds.
+     - About eight adder levels per stage; position gains formed ahead of the pixel; every multiply
+       split across two stages.
+     - Placed timing at ss (runs/).
+   * - B5
+     - serious, not accepted
+     - Choosing SEGMENTS after synthesis to meet a cell count was read as adding logic to reach a size.
+     - Not changed. Every segment adds curve accuracy, so the choice is functional; the model, the
+       register map and the bench take SEGMENTS up to 32.
+     - First synthesis counts in runs/.
+   * - B6
+     - minor
+     - A divider clocked as a balanced leaf gives clk_cfg about 5.4 ns of insertion.
+     - Divider clocked from the clk_core trunk; the clk_cfg port fed from a leaf balanced with the
+       AXI4-Lite port registers.
+     - Clock tree stage (not yet run): own insertion and skew script, sign-off port budgets.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A flush point that jumps by many entries is not protected by Gray coding, and a static flush
+       point is ambiguous once the pointers wrap.
+     - The abandoned range is held stable and announced by a synchronized toggle; clk_tx steps its
+       read pointer one entry per cycle and acknowledges; the core writes nothing until then.
+     - test=restart: lock loss and clk_tx stops with the pointers wrapped.
+   * - R2
+     - serious
+     - An output stall uses up the input's blanking, so the next frame runs before its demura columns
+       and peak gain are ready.
+     - The core enforces its own line gap (16 cycles) and frame gap (64 cycles) whatever the FIFO
+       holds; if the input leaves no room, the input FIFO overflows and the frame is abandoned.
+     - test=restart: clk_tx stopped near the end of a frame; the next complete frame matches.
+   * - R3
+     - serious
+     - The peak gain after an abandoned frame was undefined.
+     - An abandoned frame's partial load is cleared and PG kept; the filter moves only on complete
+       frames, and an update already started finishes before stby_ack.
+     - test=peak: frame abandoned halfway, the next frames' gain against the model.
+   * - R4
+     - serious
+     - The rule that no abandoned pair leaves the block conflicts with valid/ready.
+     - An offered pair stays valid until taken; at most 4 pairs of an abandoned frame can still leave;
+       the next pair opens a complete frame with tx_sof.
+     - test=restart: tx output checked for stability and for the bound.
+   * - R5
+     - serious
+     - Scan capture is timed in no mode, though one test clock drives all the domains.
+     - The shift-mode constraints leave scan_en free and apply no functional false path, so capture
+       paths across the domains are timed and repaired for hold.
+     - Shift-mode timing in sign-off (not yet run on a routed design).

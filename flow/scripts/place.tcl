@@ -1,0 +1,52 @@
+# Baselard-PCP placement
+
+set input_db 2_3_pdn.odb
+source $env(PROJECT_ROOT)/flow/scripts/setup.tcl
+
+# Keep repair off probe and low-power cells
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# Pad the tie cells
+# A conb_1 beside some cells breaks npc.2, so it keeps one site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Give each tie load its own tie cell
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
+# Place globally
+set start [clock seconds]
+global_placement -timing_driven -density 0.55
+puts "\[stage\] global placement in [expr {[clock seconds] - $start}] s"
+
+# Buffer the ports
+# buffer_ports skips inputs under case analysis, so those get a buffer of their own.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+foreach port {test_mode scan_en} {
+    set net [[$block findBTerm $port] getNet]
+    if {[$net getITermCount] > 0} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [get_nets [$net getName]] \
+            -buffer_name ${port}_buffer -net_name ${port}_buffered
+    }
+}
+
+# Repair slew, capacitance and fanout
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+puts "\[stage\] repair_design in [expr {[clock seconds] - $start}] s"
+
+# Legalize
+set start [clock seconds]
+detailed_placement
+check_placement -verbose
+puts "\[stage\] detailed placement in [expr {[clock seconds] - $start}] s"
+
+# Report the placed design
+estimate_parasitics -placement
+report_design_area
+puts "\[stage\] worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+
+# Write the placement
+write_db $env(BUILD)/3_place.odb
+puts "\[stage\] wrote 3_place.odb"
