@@ -30,7 +30,7 @@ PDN_INPUTS := flow/scripts/pdn.tcl $(SETUP_INPUTS)
 PLACE_INPUTS := flow/scripts/place.tcl $(SETUP_INPUTS)
 REPORT_INPUTS := flow/scripts/report.tcl $(SETUP_INPUTS)
 
-.PHONY: all synth floorplan scan pdn place report check-floorplan early bench ci clean-flow
+.PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow
 
 all: report check-floorplan
 
@@ -96,6 +96,14 @@ place: pdn
 report: place
 	$(call stage,report,$(BUILD)/stamps/place,$(REPORT_INPUTS),$(BUILD)/reports/timing.rpt,\
 	  $(OPENROAD) flow/scripts/report.tcl)
+
+# Layout picture of the placement
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+PICTURE_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef,$(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef,$(SRAM_LEF)
+
+picture: report
+	klayout -zz -rd def_path=$(BUILD)/3_place.def -rd lef_paths=$(PICTURE_LEFS) \
+	  -rd out_path=runs/placed.png -r scripts/layout_picture.py
 
 # Floorplan targets
 check-floorplan: place

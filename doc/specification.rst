@@ -354,9 +354,9 @@ on clk_core events, so the bound holds with clk_rx or clk_tx stopped or the mast
 Floorplan
 ---------
 
-The macros take 9 x 683.1 x 416.54 um = 2.56 mm2 and the logic, after scan, about 0.5 mm2. The nine
-macros stand in three columns and three rows pushed to the north, so that the south edge stays free for
-the pins. In the kit's orientation port 0 has its data and mask pins on the south face and its address
+The macros take 9 x 683.1 x 416.54 um = 2.56 mm2 and the logic, after scan and with taps, 1.11 mm2
+(118,896 cells at synthesis). The nine macros stand in three columns and three rows pushed to the
+north, so that the south edge stays free for the pins. In the kit's orientation port 0 has its data and mask pins on the south face and its address
 and controls on the west face, and port 1 has dout1 on the north face and its address and csb1 on the
 east face. Every macro face with a pin therefore faces a channel, and no macro is flush with a core
 edge.
@@ -369,11 +369,12 @@ edge.
      - Parts from west to east, or south to north (um)
      - Total (um)
    * - x
-     - 30 edge, 683.1 macro, 190 channel, 683.1 macro, 190 channel, 683.1 macro, 30 edge
-     - 2,489
+     - 30 edge, 683.1 macro, 393 channel, 683.1 macro, 393 channel, 683.1 macro, 30.4 edge
+     - 2,895.7
    * - y
-     - 116 south band, 416.54 row 1, 100 aging channel, 416.54 row 2, 60 channel, 416.54 row 3, 30 edge
-     - 1,556
+     - 225.9 south band, 416.54 row 1, 190.7 aging channel, 416.54 row 2, 114.5 channel, 416.54 row 3,
+       30.8 edge
+     - 1,811.5
 
 The four stress banks form the 2 x 2 group of the centre and east columns in rows 1 and 2. Each faces
 its north face (dout1) into the aging channel between those rows (row 2 mirrored about x), so the
@@ -383,8 +384,16 @@ west faces open onto the wide channels. The south band holds only the pin-facing
 registers, both FIFOs, the AXI4-Lite slave, the lock filter and the standby control. Soft blockages
 keep logic out of the channel mouths.
 
-Utilization here is the standard-cell area, taps included, over the core area less the macros and
-their halos, as measured by the project's floorplan check. The target at the floorplan is 45%.
+Utilization here is the standard-cell area, taps included, over the core area less the macros and their
+halos, as measured by the project's floorplan check. The target at the floorplan is 45%, and the
+floorplan script derives the outline from it, so a later change of the RTL moves the outline with it.
+The script sums the synthesized cells, each flop with the area of the scan flop that replaces it (1.07
+mm2), and divides by 45% less the taps' share of the rows (1.6%), which gives 2.48 mm2 of free core.
+With the macros and their 10 um halos the core comes to 5.25 mm2, laid out at 1.6:1. The extra width
+goes to the two column channels, and the extra height to the south band, the aging channel and the upper
+channel in the proportions 116 : 100 : 60 of the first outline. Each macro row is then moved by a few
+microns so that its top edge lies about 0.8 um above a multiple of 6.9 um, where SRAM rows route well in
+this kit. The check measures 44.9% (1,114,893 of 2,483,237 um2) on the current netlist.
 
 Power grid
 ^^^^^^^^^^

@@ -17,38 +17,80 @@ proc find_sram {wrapper} {
     return [lindex $found 0]
 }
 
-# Size the outline from the macro and its channels
+# Measure the logic after scan and taps
+# Scan replacement runs after the floorplan, so each flop counts here with the area of the scan
+# flop that scan_replace picks for it, and the taps take one site in every two tap distances of row.
+set scan_twins {dfxtp sdfxtp dfrtp sdfrbp dfstp sdfstp edfxtp sedfxbp}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    if {[regexp {^(.*__)([a-z]+)(_[0-9]+)$} [$master getName] -> prefix function drive] &&
+        [dict exists $scan_twins $function]} {
+        set master [[ord::get_db] findMaster $prefix[dict get $scan_twins $function]$drive]
+    }
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tap_distance 14
+set tap_share [expr {[ord::dbu_to_microns [$tap_master getWidth]] / (2.0 * $tap_distance)}]
+puts "\[stage\] standard cells [format %.0f $cell_area] um2 after scan, taps [format %.1f [expr {100 * $tap_share}]]% of the rows"
+
+# Size the core for the target utilization
+# Utilization counts the cells and taps over the core less the macros and their halos.
 set sram_master [[find_sram u_aging_r] getMaster]
 set macro_width [ord::dbu_to_microns [$sram_master getWidth]]
 set macro_height [ord::dbu_to_microns [$sram_master getHeight]]
+set halo 10
+set utilization 0.45
+set aspect_ratio 1.6
+set free_area [expr {$cell_area / ($utilization - $tap_share)}]
+set macro_area [expr {9 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
+set core_width [expr {sqrt(($free_area + $macro_area) * $aspect_ratio)}]
+set core_height [expr {($free_area + $macro_area) / $core_width}]
+
+# Share the free width between the two column channels
 set edge_channel 30
-set column_channel 190
-set south_band 116
-set aging_channel 100
-set upper_channel 60
+set column_channel [expr {round(($core_width - 2 * $edge_channel - 3 * $macro_width) / 2)}]
 set die_width [expr {2 * $edge_channel + 3 * $macro_width + 2 * $column_channel}]
-set die_height [expr {$south_band + 3 * $macro_height + $aging_channel + $upper_channel + $edge_channel}]
+
+# Share the free height as the first outline did
+# The south band, the aging channel and the upper channel keep the proportions 116 : 100 : 60.
+set free_height [expr {$core_height - 3 * $macro_height - $edge_channel}]
+set south_band [expr {$free_height * 116 / 276}]
+set aging_channel [expr {$free_height * 100 / 276}]
+set upper_channel [expr {$free_height * 60 / 276}]
+
+# Put each macro row's top edge 0.8 um above a multiple of 6.9 um
+# Rows of SRAMs with their top edges there routed clean in this kit, and others overflowed. The row
+# is asked for half a met3 pitch low, since place_macro then moves it up onto the 0.68 um track grid.
+proc snap_row {y height} {
+    return [expr {6.9 * round(($y + $height - 0.8) / 6.9) + 0.8 - $height - 0.34}]
+}
+set row_y [list [snap_row $south_band $macro_height]]
+lappend row_y [snap_row [expr {[lindex $row_y 0] + $macro_height + $aging_channel}] $macro_height]
+lappend row_y [snap_row [expr {[lindex $row_y 1] + $macro_height + $upper_channel}] $macro_height]
+set die_height [expr {[lindex $row_y 2] + $macro_height + $edge_channel}]
 
 # Round the outline up to whole sites and rows
 set site_width 0.46
 set row_height 2.72
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-puts "\[stage\] outline [format "%.2f x %.2f" $die_width $die_height] um"
+puts "\[stage\] outline [format "%.2f x %.2f" $die_width $die_height] um, aspect [format %.2f [expr {$die_width / $die_height}]], column channels $column_channel um"
+puts "\[stage\] south band [format %.1f [lindex $row_y 0]] um, aging channel [format %.1f [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}]] um, upper channel [format %.1f [expr {[lindex $row_y 2] - [lindex $row_y 1] - $macro_height}]] um"
 
 # Create the core and its tracks
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site unithd
 source $env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
-# Set the macro grid
+# Set the macro columns
 set column_x [list \
     $edge_channel \
     [expr {$edge_channel + $macro_width + $column_channel}] \
     [expr {$edge_channel + 2 * ($macro_width + $column_channel)}]]
-set row_y [list \
-    $south_band \
-    [expr {$south_band + $macro_height + $aging_channel}] \
-    [expr {$south_band + 2 * $macro_height + $aging_channel + $upper_channel}]]
 
 # Place the SRAMs
 # Rows 1 and 2 of the centre and east columns hold the aging banks, with dout1 facing the aging
@@ -72,11 +114,11 @@ foreach {wrapper column row orient} $sram_places {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    puts "\[stage\] $wrapper [$inst getOrient] at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])"
+    set top [ord::dbu_to_microns [$box yMax]]
+    puts "\[stage\] $wrapper [$inst getOrient] at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]), top edge [format %.2f [expr {$top - 6.9 * floor($top / 6.9)}]] um above a multiple of 6.9"
 }
 
 # Cut rows under the macros and their halos
-set halo 10
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep logic out of the channel mouths
@@ -86,14 +128,14 @@ set mouths {}
 foreach column {1 2} {
     set x_min [expr {[lindex $column_x $column] - $column_channel}]
     set x_max [lindex $column_x $column]
-    lappend mouths [list $x_min [expr {$south_band + $macro_height}] $x_max [lindex $row_y 1]]
+    lappend mouths [list $x_min [expr {[lindex $row_y 0] + $macro_height}] $x_max [lindex $row_y 1]]
     lappend mouths [list $x_min [expr {[lindex $row_y 1] + $macro_height}] $x_max [lindex $row_y 2]]
 }
 foreach mouth $mouths {
     lassign [lmap value $mouth {ord::microns_to_dbu $value}] x_min y_min x_max y_max
     set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
     $blockage setSoft
-    puts "\[stage\] soft blockage $mouth"
+    puts "\[stage\] soft blockage [lmap value $mouth {format %.2f $value}]"
 }
 
 # Place the pins on the south edge
@@ -133,7 +175,7 @@ foreach entry $pins {
 puts "\[stage\] [llength $pins] pins on the south edge, pitch [format %.2f $pin_pitch] um"
 
 # Insert tap cells
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Write the floorplan
 write_db $env(BUILD)/2_1_floorplan.odb

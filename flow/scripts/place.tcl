@@ -15,8 +15,10 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # Place globally
+# Timing-driven placement is left off at this size, since its first update had spent over 20 minutes
+# in repair, slack estimation and rebuffering on 8 threads. Repair follows placement instead.
 set start [clock seconds]
-global_placement -timing_driven -density 0.55
+global_placement -routability_driven -density 0.55
 puts "\[stage\] global placement in [expr {[clock seconds] - $start}] s"
 
 # Buffer the ports

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow on the commit it names, with the stage it reached. Slack figures are
+at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, from the flow's own report (``make report``)
+unless the row says sign-off. Records of the runs that decided something are linked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 10 10 10 10 10 14
+
+   * - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (mm2)
+   * - 7b5b9e5
+     - synthesis, SEGMENTS 16
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 255,975
+     - 4.00
+   * - 7b5b9e5
+     - synthesis, SEGMENTS 8
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 226,385
+     - 3.82
+   * - 7d7b679
+     - synthesis, SEGMENTS 8
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 118,979
+     - 3.53
+   * - 7d7b679
+     - global placement failed (GPL-0301, 183.9% on the plan's first outline)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 118,896
+     - 3.53
+
+   * - after 7d7b679
+     - global placement, derived outline 2,895.7 x 1,811.5 um
+     - -3.813
+     - -959.9
+     - +0.046
+     - not routed
+     - not routed
+     - 118,896
+     - 5.25 (core)
+
+Records
+-------
+
+* ``synthesis.rst``: first synthesis, the full-adder trees and the choice of SEGMENTS.
+* ``placement.rst``: the outline derived from the synthesized netlist and the first placement.
