@@ -60,7 +60,14 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=restart +seed=1",
+      "+test=restart +seed=2 +rx_ns=16.835 +tx_ns=15.625",
+      "+test=resets +seed=3",
+      "+test=host +seed=4",
+      "+test=frames +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pcp_model_pkg.sv",

@@ -283,8 +283,11 @@ Memory banks
 
 The memories have no reset, so you must write every word that a frame uses before the frame. Words
 that no frame uses (above 509 or 278) can be written and read like the others. The columns and the
-zone gain of a frame's first line are fetched only once the frame's first pair has arrived, so every
-write made in the vertical blanking before it reaches the whole frame.
+zone gain of a frame's first line are fetched ahead of the frame, and a host access to any memory bank
+between frames makes the block fetch them again once the access has completed, so every write made
+in the vertical blanking reaches the whole next frame. Finish such writes at least 1 us before the
+frame's first pair: a frame that arrives while the fetch is still running waits for it in the input
+FIFO, and can overflow it.
 
 Aging window
 ^^^^^^^^^^^^

@@ -357,6 +357,7 @@ module baselard_pcp #(
     .demura_ready   (demura_ready),
     .peak_busy      (peak_busy),
     .pipe_empty     (pipe_empty),
+    .host_busy      (bridge_busy),
     .rd_en          (rd_en),
     .s1_valid       (s1_valid),
     .s1_pix0        (s1_pix0),

@@ -14,6 +14,7 @@ module pcp_frame_ctrl (
   input  logic        demura_ready,
   input  logic        peak_busy,
   input  logic        pipe_empty,
+  input  logic        host_busy,
   output logic        rd_en,
   output logic        s1_valid,
   output logic [29:0] s1_pix0,
@@ -57,6 +58,7 @@ module pcp_frame_ctrl (
   logic       tail_check_next;
   logic [6:0] gap_left;
   logic       line0_requested;
+  logic       line0_issued;
   logic       in_frame_next;
 
   logic [9:0]  pair_x;
@@ -112,7 +114,7 @@ module pcp_frame_ctrl (
   assign start_ok = gap_done & pipe_empty & !peak_busy & !flush_busy & line0_requested & demura_ready & head_valid;
   assign can_read = credit_ok & demura_ready & gap_done;
   assign frame_done = read_pair & head_eol & y_last;
-  assign request_line0 = (state == WAIT) & !line0_requested & !line_req & pipe_empty & !peak_busy;
+  assign request_line0 = (state != FRAME) & !line0_requested & !line_req & pipe_empty & !peak_busy & !host_busy;
 
   // Step the frame state
   always_comb begin
@@ -314,19 +316,23 @@ module pcp_frame_ctrl (
   end
 
   // Request the demura lines
-  // Line 0 is fetched only once the frame's first entry waits at the head, so that host writes
-  // made anywhere in the vertical blanking reach the whole frame. Mark it requested only after
-  // line_req has been sampled, because demura_ready still shows the previous request in the cycle
-  // of the pulse.
+  // Line 0 is fetched ahead of the frame, as soon as the pipeline has drained, so that the frame
+  // can start as its first pair arrives. A host access to the memories between frames cancels the
+  // fetch and it is made again once the access has completed, so that host writes made in the
+  // vertical blanking reach the whole frame. Line 0 counts as requested only after its own pulse
+  // has been sampled, because demura_ready still shows the previous request in the cycle of the
+  // pulse, and a line request left over from an abandoned frame does not count.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       line_req <= 1'b0;
+      line0_issued <= 1'b0;
       line0_requested <= 1'b0;
     end else begin
       line_req <= request_line0 | (read_pair & head_eol & !y_last);
-      if (state != WAIT || state_next != WAIT) begin
+      line0_issued <= request_line0;
+      if (state == FRAME || host_busy) begin
         line0_requested <= 1'b0;
-      end else if (line_req) begin
+      end else if (line0_issued) begin
         line0_requested <= 1'b1;
       end
     end

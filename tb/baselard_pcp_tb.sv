@@ -8,7 +8,7 @@ module baselard_pcp_tb;
   localparam realtime DRIVE_DELAY = 1.0;
 
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
-  typedef enum int {CURVES_GAMMA, CURVES_RANDOM, CURVES_LAST_KNOT} curve_style_t;
+  typedef enum int {CURVES_GAMMA, CURVES_RANDOM, CURVES_LAST_KNOT, CURVES_LINEAR} curve_style_t;
 
   // Input frame as sent, with its expected output
   class frame_record;
@@ -113,7 +113,7 @@ module baselard_pcp_tb;
   bit driver_busy = 0;
   bit auto_frames = 0;
   int auto_pairs = 63;
-  int auto_lines = 6;
+  int auto_lines = 4;
   int auto_hblank = 20;
   int auto_vblank = 72;
   int driver_line = 0;
@@ -425,6 +425,30 @@ module baselard_pcp_tb;
       fail($sformatf("%s: read %h response %0d, expected %h under mask %h", name, data, response, value, mask));
   endtask
 
+  // Size the model from an ID value
+  function automatic void learn_segments(bit [31:0] id);
+    if (id[31:8] != 24'h5043_01 || id[7:0] < 8 || id[7:0] > pcp_model_pkg::MAX_SEGMENTS) begin
+      fail($sformatf("ID %h: expected 0x504301 and SEGMENTS 8 to %0d", id, pcp_model_pkg::MAX_SEGMENTS));
+      return;
+    end
+    if (model.segments != 0 && model.segments != id[7:0])
+      fail($sformatf("ID %h: SEGMENTS changed from %0d", id, model.segments));
+    model.segments = id[7:0];
+  endfunction
+
+  // Read ID after a reset and size the model from it
+  task automatic read_segments();
+    bit [31:0] data;
+    bit [1:0] response;
+    bit completed;
+    axi_read(pcp_model_pkg::ADDR_ID, data, response, completed);
+    if (!completed || response != 0)
+      fail($sformatf("ID read: response %0d", response));
+    else
+      learn_segments(data);
+    note($sformatf("SEGMENTS %0d from ID %h", model.segments, data));
+  endtask
+
   // Aging bank access that may meet a closed window; returns the response
   task automatic aging_write(input int bank, input int word, input bit [31:0] data, output bit [1:0] response);
     bit completed;
@@ -490,6 +514,13 @@ module baselard_pcp_tb;
           base = degamma ? 16'(random(64)) : 16'(random(8));
           slope = degamma ? 16'(1000 + random(48)) : 16'(1000 + random(48));
         end
+        CURVES_LINEAR: begin
+          // Keep knot 0 over the whole input range with a slope that never saturates, so that
+          // the products of the evaluators take every width of operand.
+          x = i == 0 ? 16'd0 : (degamma ? 16'h03FF : 16'hFFFF);
+          base = 16'(random(32));
+          slope = 16'(random(1024 - 32));
+        end
         default: begin
           real position;
           real next_position;
@@ -526,8 +557,9 @@ module baselard_pcp_tb;
       write_curve(curve, style);
   endtask
 
-  // Program the SRAM words that a frame of the given size reads
-  task automatic write_tables(int width, int lines, bit extreme);
+  // Draw new contents for the SRAM words that a frame of the given size reads
+  function automatic void table_words(int width, int lines, bit extreme, ref bit [15:0] addresses[$],
+                                      ref bit [31:0] values[$]);
     int columns = ((width - 2) >> 6) + 2;
     int grid_rows = ((lines - 1) >> 6) + 2;
     int zone_rows = ((lines - 1) >> 6) + 1;
@@ -539,16 +571,57 @@ module baselard_pcp_tb;
           gain[8*c +: 8] = extreme && random(4) == 0 ? 8'(random(2) * 255) : 8'(104 + random(48));
           offset[8*c +: 8] = extreme && random(4) == 0 ? 8'(random(2) ? 127 : 128) : 8'(random(41) - 20);
         end
-        host_write(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_GAIN_EVEN + (gy & 1), (gy >> 1) * pcp_model_pkg::GRID_COLUMNS + gx), gain);
-        host_write(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_OFFSET_EVEN + (gy & 1), (gy >> 1) * pcp_model_pkg::GRID_COLUMNS + gx), offset);
+        addresses.push_back(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_GAIN_EVEN + (gy & 1), (gy >> 1) * pcp_model_pkg::GRID_COLUMNS + gx));
+        values.push_back(gain);
+        addresses.push_back(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_OFFSET_EVEN + (gy & 1), (gy >> 1) * pcp_model_pkg::GRID_COLUMNS + gx));
+        values.push_back(offset);
       end
     for (int zy = 0; zy < zone_rows; zy++)
       for (int zx = 0; zx < columns - 1; zx++) begin
         bit [31:0] gain;
         for (int c = 0; c < 4; c++)
           gain[8*c +: 8] = extreme && random(4) == 0 ? 8'hFF : 8'(112 + random(32));
-        host_write(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_AGING_GAIN, zy * pcp_model_pkg::ZONE_COLUMNS + zx), gain);
+        addresses.push_back(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_AGING_GAIN, zy * pcp_model_pkg::ZONE_COLUMNS + zx));
+        values.push_back(gain);
       end
+  endfunction
+
+  // Program the SRAM words that a frame of the given size reads
+  task automatic write_tables(int width, int lines, bit extreme);
+    bit [15:0] addresses[$];
+    bit [31:0] values[$];
+    table_words(width, lines, extreme, addresses, values);
+    foreach (addresses[i])
+      host_write(addresses[i], values[i]);
+  endtask
+
+  // Rewrite the tables in the vertical blanking of a queued frame, just before its first pair
+  task automatic write_tables_in_blanking(int width, int lines);
+    bit [15:0] addresses[$];
+    bit [31:0] values[$];
+    bit [1:0] response;
+    bit completed;
+    frame_record f = make_frame(width / 2, lines, 20, 700);
+    table_words(width, lines, 1, addresses, values);
+
+    // Mirror the words first, since the frame's expected output is computed as it starts
+    foreach (addresses[i])
+      void'(model.write(addresses[i], values[i], 4'hF));
+    f.must_complete = 1;
+    queue_frame(f);
+    wait (driver_busy);
+    #((700 - 20 - 16 * addresses.size()) * rx_period);
+    foreach (addresses[i]) begin
+      axi_write(addresses[i], values[i], 4'hF, response, completed);
+      if (!completed || response != 0)
+        fail($sformatf("table write %h in vertical blanking: response %0d", addresses[i], response));
+    end
+    if (rx_de || $realtime > f.t_vs + real'(f.vblank - 1) * rx_period)
+      fail("table writes did not end in the vertical blanking");
+    note($sformatf("%0d table words written, the last %0.1f ns before the frame's first pair", addresses.size(),
+                   f.t_vs + real'(f.vblank - 1) * rx_period - $realtime));
+    wait_idle(0);
+    wait_frame_after(f.t_begin, 50000.0, "tables rewritten just before the first pair");
   endtask
 
   // Set the frame size in the register and the monitor
@@ -1008,6 +1081,7 @@ module baselard_pcp_tb;
     int frame_count = 4;
     note("workload: configure 1920 x 4, gamma curves");
     configure(1920, 4, CURVES_GAMMA, 0);
+    clear_stress(0, pcp_model_pkg::ZONE_COLUMNS);
     host_write(pcp_model_pkg::ADDR_IRQ_STATUS, 32'h1F);
     host_write(pcp_model_pkg::ADDR_PERF_PAIRS, 0);
     note("workload: 4 frames of full-width lines at clk_rx 74.25 MHz, tx_ready high");
@@ -1019,6 +1093,8 @@ module baselard_pcp_tb;
     wait_idle(0);
     wait_frame_after(frames[frames.size() - 1].t_begin, 100000.0, "the last workload frame");
     check_irq(5'b00001, 5'b11110, "workload");
+    note("workload: stress sums of the 30 zones against the model");
+    check_stress(0, pcp_model_pkg::ZONE_COLUMNS);
     read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, data);
     if (data != frame_count)
       fail($sformatf("FRAME_COUNT %0d, expected %0d", data, frame_count));
@@ -1041,14 +1117,14 @@ module baselard_pcp_tb;
     int events[$];
     longint start_cycles;
     realtime frame_period;
-    note("restart: configure 126 x 6, PEAK_EN 0");
-    configure(126, 6, CURVES_GAMMA, 0);
+    note("restart: configure 126 x 4, PEAK_EN 0");
+    configure(126, 4, CURVES_GAMMA, 0);
     clear_stress(0, 2);
     auto_pairs = 63;
-    auto_lines = 6;
+    auto_lines = 4;
     auto_hblank = 20;
     auto_vblank = 72;
-    frame_period = frame_time(63, 6, 20, 72);
+    frame_period = frame_time(63, 4, 20, 72);
     auto_frames = 1;
     wait_frame_after(0, 4.0 * frame_period + 10000.0, "the start");
     for (int i = 0; i < 8; i++) begin
@@ -1123,8 +1199,8 @@ module baselard_pcp_tb;
   task automatic reprogram_after_reset();
     host_write(pcp_model_pkg::ADDR_WHITE, {16'd0, 8'(random(256)), 8'(random(256))});
     write_curves(CURVES_LAST_KNOT);
-    write_tables(126, 6, 0);
-    set_geometry(126, 6);
+    write_tables(126, 4, 0);
+    set_geometry(126, 4);
   endtask
 
   // Reset in mid-traffic; the first access after it ends is a read in the first clk_cfg cycle
@@ -1147,7 +1223,7 @@ module baselard_pcp_tb;
     window.t_end = $realtime;
     disruptions.push_back(window);
     driver_hold = 0;
-    wait_frame_after(window.t_end, 8.0 * frame_time(63, 6, 20, 72) + 20000.0, what);
+    wait_frame_after(window.t_end, 8.0 * frame_time(63, 4, 20, 72) + 20000.0, what);
   endtask
 
   task automatic test_resets();
@@ -1155,20 +1231,22 @@ module baselard_pcp_tb;
     bit [31:0] word_new;
     bit [1:0] response;
     bit completed;
-    realtime frame_period = frame_time(63, 6, 20, 72);
-    bit [31:0] id_value = 32'h5043_0100 + 32'(model.segments);
+    realtime frame_period = frame_time(63, 4, 20, 72);
+    bit [31:0] id_value;
 
     note("resets: first reset after random activity from an unknown state");
     rx_lock = 1;
     #(random_time(100.0));
     pulse_reset(RESET_LENGTH);
     axi_read(pcp_model_pkg::ADDR_ID, word_old, response, completed);
-    if (!completed || word_old != id_value || response != 0)
+    if (!completed || response != 0)
       fail($sformatf("ID read in the first cycle after reset: %h response %0d", word_old, response));
+    learn_segments(word_old);
+    id_value = 32'h5043_0100 + 32'(model.segments);
     reprogram_after_reset();
     host_write(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_GAIN_EVEN, 200), 32'h1111_1111);
     auto_pairs = 63;
-    auto_lines = 6;
+    auto_lines = 4;
     auto_hblank = 20;
     auto_vblank = 72;
     auto_frames = 1;
@@ -1307,7 +1385,7 @@ module baselard_pcp_tb;
     bit [1:0] response;
     bit completed;
     bit [15:0] rw_registers[5] = '{pcp_model_pkg::ADDR_CTRL, pcp_model_pkg::ADDR_GEOMETRY, pcp_model_pkg::ADDR_WHITE, pcp_model_pkg::ADDR_PEAK_BUDGET, pcp_model_pkg::ADDR_IRQ_ENABLE};
-    bit [15:0] unmapped[7] = '{16'h0034, 16'h0FFC, pcp_model_pkg::curve_address(0, 16, 0), pcp_model_pkg::curve_address(6, 31, 1), 16'h1700,
+    bit [15:0] unmapped[7] = '{16'h0034, 16'h0FFC, pcp_model_pkg::curve_address(0, model.segments, 0), pcp_model_pkg::curve_address(6, 31, 1), 16'h1700,
                                16'h4000 + 16'(pcp_model_pkg::BANKS * 16'h800), 16'hFFFC};
     int words[7] = '{0, 1, 255, 509, 510, 511, -1};
 
@@ -1334,7 +1412,24 @@ module baselard_pcp_tb;
       host_write(address, random_word(), 4'(random(16)));
       host_read(address, data);
     end
+    foreach (rw_registers[i])
+      for (int lane = 0; lane < 4; lane++) begin
+        host_write(rw_registers[i], random_word(), 4'(1 << lane));
+        host_read(rw_registers[i], data);
+      end
     host_write(pcp_model_pkg::ADDR_GEOMETRY, 32'h0438_0780);
+
+    note("host: every knot written BS first, then X, and read back");
+    for (int curve = 0; curve < pcp_model_pkg::CURVES; curve++)
+      for (int i = 0; i < model.segments; i++) begin
+        host_write(pcp_model_pkg::curve_address(curve, i, 1), random_word());
+        host_write(pcp_model_pkg::curve_address(curve, i, 0), random_word());
+      end
+    for (int curve = 0; curve < pcp_model_pkg::CURVES; curve++)
+      for (int i = 0; i < model.segments; i++) begin
+        host_read(pcp_model_pkg::curve_address(curve, i, 1), data);
+        host_read(pcp_model_pkg::curve_address(curve, i, 0), data);
+      end
 
     note("host: curve knots with byte strobes and field masks");
     bready_mode = READY_RANDOM;
@@ -1398,7 +1493,7 @@ module baselard_pcp_tb;
 
   // Stress sums over whole frames, each forwarding distance with and without bubbles
   task automatic test_stress();
-    realtime periods[5] = '{13.468, 24.6, 36.7, 49.3, 30.0};
+    realtime periods[5] = '{nominal_rx_period, 24.6, 36.7, 49.3, 30.0};
     bit [1:0] response;
     note("host: stress sums against the model, 128 x 4");
     configure(128, 4, CURVES_GAMMA, 1);
@@ -1614,6 +1709,7 @@ module baselard_pcp_tb;
     axi_read(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_AGING_W, 3), data, response, completed);
     if (!completed || response != 0)
       fail($sformatf("aging read right after reset: response %0d", response));
+    read_segments();
     kept = random_word();
     aging_write(pcp_model_pkg::BANK_AGING_W, 3, kept, response);
     pulse_reset(RESET_LENGTH);
@@ -1756,13 +1852,33 @@ module baselard_pcp_tb;
     if (f.matched == 2)
       fail("frame with too few lines came out");
     read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, before_frames);
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, before_drops);
     f = make_frame(64, 7, 20, 80);
     run_frame(f, 1);
-    check_irq(5'b00001, 5'b01100, "one line too many (frame kept, line dropped)");
+    check_irq(5'b00101, 5'b01000, "one line too many (frame kept, line dropped, GEOMETRY)");
     run_frame(make_frame(64, 6, 20, 80), 1);
     read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, data);
     if (data - before_frames != 2)
       fail($sformatf("FRAME_COUNT grew by %0d over two complete frames", data - before_frames));
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, data);
+    if (data != before_drops)
+      fail($sformatf("DROP_COUNT grew by %0d over a frame with an extra line", data - before_drops));
+
+    note("frames: WIDTH 0 admits no line, so the frame is abandoned for geometry");
+    host_write(pcp_model_pkg::ADDR_IRQ_STATUS, 32'h1F);
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, before_drops);
+    host_write(pcp_model_pkg::ADDR_GEOMETRY, {4'd0, 12'd6, 4'd0, 12'd0});
+    f = make_frame(64, 6, 20, 80);
+    f.completes_in_model = 0;
+    run_frame(f, 0);
+    if (f.matched != 0)
+      fail("frame came out with WIDTH 0");
+    check_irq(5'b00100, 5'b00001, "WIDTH 0");
+    // Report DROP_COUNT without judging it, since an out-of-range GEOMETRY has no stated count.
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, data);
+    note($sformatf("WIDTH 0: DROP_COUNT grew by %0d", data - before_drops));
+    set_geometry(128, 6);
+    run_frame(make_frame(64, 6, 20, 80), 1);
 
     note("frames: curves rewritten in vertical blanking");
     write_curves(CURVES_RANDOM);
@@ -1772,6 +1888,23 @@ module baselard_pcp_tb;
     run_frame(make_frame(64, 6, 20, 80), 1);
     write_curves(CURVES_GAMMA);
     host_write(pcp_model_pkg::ADDR_WHITE, {16'd0, 8'(random(256)), 8'(random(256))});
+    run_frame(make_frame(64, 6, 20, 80), 1);
+
+    note("frames: demura and aging gains rewritten late in the vertical blanking");
+    write_tables_in_blanking(128, 6);
+
+    note("frames: one linear segment per curve over the whole range");
+    write_curves(CURVES_LINEAR);
+    run_frame(make_frame(64, 6, 20, 80), 1);
+    run_frame(make_frame(64, 6, 20, 80), 1);
+
+    note("frames: 2 x 1080, the full height at the narrowest width");
+    write_tables(2, 1080, 0);
+    set_geometry(2, 1080);
+    run_frame(make_frame(1, 1080, 16, 80), 1);
+    check_irq(5'b00001, 5'b11110, "2 x 1080");
+    set_geometry(128, 6);
+    write_curves(CURVES_GAMMA);
     run_frame(make_frame(64, 6, 20, 80), 1);
 
     note("frames: peak limiter over several frames");
@@ -1788,6 +1921,23 @@ module baselard_pcp_tb;
       #(200.0 * core_period);
       check_peak_gain($sformatf("peak frame %0d", n));
     end
+
+    // Use one colour for the whole frame, so that every pair moves the frame load the same way.
+    note("frames: peak gain from a uniform frame at half its own load");
+    host_write(pcp_model_pkg::ADDR_CTRL, 0);
+    f = make_frame(64, 6, 20, 80);
+    foreach (f.pairs[i])
+      f.pairs[i] = {2{10'd300, 10'd280, 10'd320}};
+    run_frame(f, 1);
+    #(200.0 * core_period);
+    check_peak_gain("uniform frame, PEAK_EN 0");
+    host_write(pcp_model_pkg::ADDR_PEAK_BUDGET, 32'(f.load / 2));
+    host_write(pcp_model_pkg::ADDR_CTRL, 32'h01);
+    g = make_frame(64, 6, 20, 80);
+    g.pairs = f.pairs;
+    run_frame(g, 1);
+    #(200.0 * core_period);
+    check_peak_gain("uniform frame at half its load");
 
     note("frames: abandoned frame keeps the peak gain");
     host_write(pcp_model_pkg::ADDR_PEAK_BUDGET, 32'(frames[frames.size() - 1].load / 3));
@@ -1893,7 +2043,7 @@ module baselard_pcp_tb;
     nominal_rx_period = rx_period;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20);
     void'(random(2));
-    model = new(16);
+    model = new(0);
     note($sformatf("test %s, seed %0d, clk_core %0.3f ns, clk_rx %0.3f ns, clk_tx %0.3f ns", test_name, seed,
                    core_period, rx_period, tx_period));
 
@@ -1925,6 +2075,10 @@ module baselard_pcp_tb;
         end
       join_none
     end
+
+    // Size the model from ID, except where the first access after reset is under test
+    if (test_name != "resets" && test_name != "host")
+      read_segments();
 
     case (test_name)
       "workload": test_workload();

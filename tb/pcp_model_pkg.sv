@@ -80,7 +80,7 @@ package pcp_model_pkg;
     bit [31:0] sram[BANKS][WORDS];
     int unsigned peak_gain;
 
-    function new(int segments = 16);
+    function new(int segments);
       this.segments = segments;
       for (int b = 0; b < BANKS; b++)
         for (int w = 0; w < WORDS; w++)
