@@ -29,8 +29,14 @@ SCAN_INPUTS := flow/scripts/scan.tcl $(SETUP_INPUTS)
 PDN_INPUTS := flow/scripts/pdn.tcl $(SETUP_INPUTS)
 PLACE_INPUTS := flow/scripts/place.tcl $(SETUP_INPUTS)
 REPORT_INPUTS := flow/scripts/report.tcl $(SETUP_INPUTS)
+STITCH_INPUTS := flow/scripts/stitch.tcl $(SETUP_INPUTS)
+CTS_INPUTS := flow/scripts/cts.tcl $(SETUP_INPUTS)
+ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
+GDS_INPUTS := flow/scripts/gds.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
-.PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow
+.PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow \
+	stitch cts route gds check-scan check-clocks
 
 all: report check-floorplan
 
@@ -105,6 +111,33 @@ picture: report
 	klayout -zz -rd def_path=$(BUILD)/3_place.def -rd lef_paths=$(PICTURE_LEFS) \
 	  -rd out_path=runs/placed.png -r scripts/layout_picture.py
 
+# Scan chains, clock trees, routing and GDS
+stitch: place
+	$(call stage,stitch,$(BUILD)/stamps/place,$(STITCH_INPUTS),$(BUILD)/3_stitch.odb,\
+	  $(OPENROAD) flow/scripts/stitch.tcl)
+
+cts: stitch
+	$(call stage,cts,$(BUILD)/stamps/stitch,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
+	  $(OPENROAD) flow/scripts/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/stamps/cts,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,\
+	  $(OPENROAD) flow/scripts/route.tcl)
+
+gds: route
+	$(call stage,gds,$(BUILD)/stamps/route,$(GDS_INPUTS),$(BUILD)/6_final.gds,\
+	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/6_final.def \
+	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
+	    -rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
+	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
+	    -rd out_file=$(BUILD)/6_final.gds -r flow/scripts/gds.py)
+
+check-scan: stitch
+	scripts/scan_check
+
+check-clocks: cts
+	$(OPENROAD) scripts/clock_check.tcl
+
 # Floorplan targets
 check-floorplan: place
 	$(OPENROAD) scripts/floorplan_check.tcl
@@ -114,7 +147,7 @@ early: place
 	signoff run signoff/baselard_pcp.toml --early build/flow/3_place.odb
 
 bench:
-	signoff run signoff/baselard_pcp.toml --only lock,design,bench
+	signoff run signoff/baselard_pcp.toml --only lock,design,bench,mutants
 
 ci: bench place check-floorplan early
 

@@ -33,12 +33,12 @@ Plan review
      - Forwarding defined in cycles (distance 1, 2 and 3), whatever bubbles lie between; the port 1
        read is suppressed when a newer sum is in flight.
      - Assertion ``a_no_collision`` in each lane; stress sums against the model in test=workload and
-       test=aging, where the 74.25 / 82.5 rate ratio puts bubbles between pairs of one zone.
+       test=host, where the 74.25 / 82.5 rate ratio puts bubbles between pairs of one zone.
    * - O3
      - serious
      - With every input registered, a held tx_ready, bready or rready sends a beat twice.
      - Outputs come from registers whose load enable takes the ready input directly.
-     - test=workload (tx_ready held high, no duplicate pair); test=axi (bready and rready held high,
+     - test=workload (tx_ready held high, no duplicate pair); test=host (bready and rready held high,
        one beat per transfer).
    * - O4
      - serious
@@ -51,13 +51,13 @@ Plan review
        vertical blanking leaves no time for the peak-gain division.
      - Minimum blanking stated (16 and 64 clk_rx cycles); a frame below it is flagged BLANKING and
        dropped. The core also enforces its own line and frame gaps.
-     - test=geometry: blanking at the minimum and one cycle below it.
+     - test=frames: blanking at the minimum and one cycle below it, and a line without HS.
    * - O6
      - minor
      - Rewriting a curve takes many AXI writes while pairs pass with knots out of order.
      - Curves are written in vertical blanking; a pair processed during a rewrite has an unspecified
        value (interface page, section Curves).
-     - test=axi rewrites a curve in blanking and checks the next frame.
+     - test=frames rewrites curves in blanking and checks the next frame.
    * - L1
      - serious
      - rx_hold toggles during scan shift and, through the rx reset synchronizer's clear, corrupts the
@@ -77,14 +77,15 @@ Plan review
      - A host read at the first clk_cfg edge of blanking meets the lanes' last reads and writes, and
        its clear is undone by a forwarded write.
      - The aging window opens only when every lane is idle and closes at the next frame's first read.
-     - test=aging: read and clear in the first cycle the window opens, SLVERR one cycle earlier, reads
+     - test=host: read and clear in the first cycle the window opens, SLVERR one cycle earlier, reads
        right after reset.
    * - L4
      - serious
      - Standby with an AW accepted and its W held back, or ARVALID at the request edge, cannot finish
        within a bound.
      - Readies lowered first, only accepted transfers finished, open handshakes kept across standby.
-     - test=standby: W late, bready low, ARVALID at the request edge; stby_ack within 64 cycles.
+     - test=host: W late, bready low, ARVALID at the request edge; stby_ack within 64 cycles.
+       test=restart: standby with the clocks stopped.
    * - L5
      - minor
      - rx_lock falls during standby, and after restart the frozen filter lets one or two garbage pairs
@@ -153,13 +154,14 @@ Second review
        and peak gain are ready.
      - The core enforces its own line gap (16 cycles) and frame gap (64 cycles) whatever the FIFO
        holds; if the input leaves no room, the input FIFO overflows and the frame is abandoned.
-     - test=restart: clk_tx stopped near the end of a frame; the next complete frame matches.
+     - test=frames: clk_tx stopped near the end of a frame; the next complete frame matches.
    * - R3
      - serious
      - The peak gain after an abandoned frame was undefined.
      - An abandoned frame's partial load is cleared and PG kept; the filter moves only on complete
        frames, and an update already started finishes before stby_ack.
-     - test=peak: frame abandoned halfway, the next frames' gain against the model.
+     - test=frames: frames abandoned for geometry and for lock loss, the next frames' gain against
+       the model.
    * - R4
      - serious
      - The rule that no abandoned pair leaves the block conflicts with valid/ready.

@@ -29,12 +29,12 @@ enable from downstream.
    * - 2 to 4
      - degamma
      - knot compare; segment select and partial products; final add and saturation
-   * - 5 to 6
+   * - 5 to 7
      - white extraction
-     - white from min(R, G, B), gamut compression of the remaining RGB
-   * - 7 to 9
+     - min(R, G, B) and the scaled colours; white; gamut compression of the remaining RGB
+   * - 8 to 9
      - compensation
-     - pixel times gain in two parts; sum, offset and clamp
+     - pixel times gain with the offset to carry-save form; final add, shift and clamp
    * - 10 to 12
      - regamma
      - knot compare; segment select and partial products; final add and saturation
@@ -43,8 +43,9 @@ enable from downstream.
      - write
 
 A pair read from the input FIFO is written into the output FIFO 13 cycles later, always. The gains
-that depend only on position (demura and zone gain) are formed alongside stages 1 to 6 by the demura
-unit, so that compensation only multiplies. Stress accumulation and the peak limiter take the
+that depend only on position (demura and zone gain) are formed alongside stages 1 to 7 by the demura
+unit, so that compensation only multiplies. WHITE_GAIN and CHROMA_GAIN are copied into clk_core as a
+pair enters stage 4, and the pair uses that copy throughout. Stress accumulation and the peak limiter take the
 compensated pair after stage 9 and lie off the latency path.
 
 Timing budget

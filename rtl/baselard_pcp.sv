@@ -436,9 +436,9 @@ module baselard_pcp #(
     .tbl_rdata (degamma_tbl_rdata)
   );
 
-  // White extraction, stages 4 to 6
-  logic [63:0] s6_pix0;
-  logic [63:0] s6_pix1;
+  // White extraction, stages 4 to 7
+  logic [63:0] s7_pix0;
+  logic [63:0] s7_pix1;
 
   pcp_white_extract u_white (
     .clk         (clk_core),
@@ -446,15 +446,15 @@ module baselard_pcp #(
     .s4_lin1     (s4_lin1),
     .white_gain  (white_gain),
     .chroma_gain (chroma_gain),
-    .s6_pix0     (s6_pix0),
-    .s6_pix1     (s6_pix1)
+    .s7_pix0     (s7_pix0),
+    .s7_pix1     (s7_pix1)
   );
 
-  // Demura and zone gains, aligned with stage 6
-  logic [47:0] s6_gain0;
-  logic [47:0] s6_gain1;
-  logic [51:0] s6_offset0;
-  logic [51:0] s6_offset1;
+  // Demura and zone gains, aligned with stage 7
+  logic [47:0] s7_gain0;
+  logic [47:0] s7_gain1;
+  logic [51:0] s7_offset0;
+  logic [51:0] s7_offset1;
 
   pcp_demura_fetch u_demura (
     .clk_core             (clk_core),
@@ -466,10 +466,10 @@ module baselard_pcp #(
     .s1_x0           (s1_x0),
     .s1_zone         (s1_zone),
     .demura_ready    (demura_ready),
-    .s6_gain0        (s6_gain0),
-    .s6_gain1        (s6_gain1),
-    .s6_offset0      (s6_offset0),
-    .s6_offset1      (s6_offset1),
+    .s7_gain0        (s7_gain0),
+    .s7_gain1        (s7_gain1),
+    .s7_offset0      (s7_offset0),
+    .s7_offset1      (s7_offset1),
     .hb_valid        (hb_valid),
     .hb_write        (hb_write),
     .hb_bank         (hb_bank),
@@ -480,18 +480,18 @@ module baselard_pcp #(
     .hb_rdata        (hb_rdata_demura)
   );
 
-  // Compensation, stages 6 to 9
+  // Compensation, stages 7 to 9
   logic [63:0] s9_pix0;
   logic [63:0] s9_pix1;
 
   pcp_compensate u_compensate (
     .clk        (clk_core),
-    .s6_pix0    (s6_pix0),
-    .s6_pix1    (s6_pix1),
-    .s6_gain0   (s6_gain0),
-    .s6_gain1   (s6_gain1),
-    .s6_offset0 (s6_offset0),
-    .s6_offset1 (s6_offset1),
+    .s7_pix0    (s7_pix0),
+    .s7_pix1    (s7_pix1),
+    .s7_gain0   (s7_gain0),
+    .s7_gain1   (s7_gain1),
+    .s7_offset0 (s7_offset0),
+    .s7_offset1 (s7_offset1),
     .s9_pix0    (s9_pix0),
     .s9_pix1    (s9_pix1)
   );

@@ -2,12 +2,12 @@
 
 module pcp_compensate (
   input  logic        clk,
-  input  logic [63:0] s6_pix0,
-  input  logic [63:0] s6_pix1,
-  input  logic [47:0] s6_gain0,
-  input  logic [47:0] s6_gain1,
-  input  logic [51:0] s6_offset0,
-  input  logic [51:0] s6_offset1,
+  input  logic [63:0] s7_pix0,
+  input  logic [63:0] s7_pix1,
+  input  logic [47:0] s7_gain0,
+  input  logic [47:0] s7_gain1,
+  input  logic [51:0] s7_offset0,
+  input  logic [51:0] s7_offset1,
   output logic [63:0] s9_pix0,
   output logic [63:0] s9_pix1
 );
@@ -19,12 +19,12 @@ module pcp_compensate (
 
   // Split the pair into channels, pixel 0 first, R first
   for (genvar c = 0; c < 4; c++) begin : g_unpack
-    assign pixel[c] = s6_pix0[63-16*c -: 16];
-    assign pixel[4+c] = s6_pix1[63-16*c -: 16];
-    assign gain[c] = s6_gain0[47-12*c -: 12];
-    assign gain[4+c] = s6_gain1[47-12*c -: 12];
-    assign offset[c] = s6_offset0[51-13*c -: 13];
-    assign offset[4+c] = s6_offset1[51-13*c -: 13];
+    assign pixel[c] = s7_pix0[63-16*c -: 16];
+    assign pixel[4+c] = s7_pix1[63-16*c -: 16];
+    assign gain[c] = s7_gain0[47-12*c -: 12];
+    assign gain[4+c] = s7_gain1[47-12*c -: 12];
+    assign offset[c] = s7_offset0[51-13*c -: 13];
+    assign offset[4+c] = s7_offset1[51-13*c -: 13];
     assign s9_pix0[63-16*c -: 16] = result[c];
     assign s9_pix1[63-16*c -: 16] = result[4+c];
   end
@@ -34,9 +34,9 @@ module pcp_compensate (
     logic [12:0][29:0] rows;
     logic [1:0][29:0]  product_reduced;
 
-    logic [29:0]       s7_sum;
-    logic [29:0]       s7_carry;
-    logic signed [19:0] s8_scaled;
+    logic [29:0]       s8_sum;
+    logic [29:0]       s8_carry;
+    logic signed [19:0] scaled;
 
     // Build the partial products and the offset
     for (genvar j = 0; j < 12; j++) begin : g_rows
@@ -55,23 +55,20 @@ module pcp_compensate (
 
     // Register the partial sums
     always_ff @(posedge clk) begin
-      s7_sum <= product_reduced[0];
-      s7_carry <= product_reduced[1];
+      s8_sum <= product_reduced[0];
+      s8_carry <= product_reduced[1];
     end
 
-    // Add and drop the fraction
-    always_ff @(posedge clk) begin
-      s8_scaled <= 20'((s7_sum + s7_carry) >> 10);
-    end
+    // Add, drop the fraction and clamp to 0..65535
+    assign scaled = 20'((s8_sum + s8_carry) >> 10);
 
-    // Clamp to 0..65535
     always_ff @(posedge clk) begin
-      if (s8_scaled < 0) begin
+      if (scaled < 0) begin
         result[c] <= '0;
-      end else if (|s8_scaled[18:16]) begin
+      end else if (|scaled[18:16]) begin
         result[c] <= '1;
       end else begin
-        result[c] <= s8_scaled[15:0];
+        result[c] <= scaled[15:0];
       end
     end
   end

@@ -31,12 +31,12 @@ module pcp_curve_eval #(
   logic [15:0]            slope;
   logic [BASE_WIDTH-1:0]  base;
 
-  logic [INPUT_WIDTH-1:0] s2_value;
-  logic [INPUT_WIDTH-1:0] s2_origin;
+  logic [INPUT_WIDTH-1:0] offset;
+
+  logic [INPUT_WIDTH-1:0] s2_offset;
   logic [15:0]            s2_slope;
   logic [BASE_WIDTH-1:0]  s2_base;
 
-  logic [INPUT_WIDTH-1:0]                 offset;
   logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows;
   logic [HELD_ROWS-1:0][SUM_WIDTH-1:0]    partial;
 
@@ -83,20 +83,20 @@ module pcp_curve_eval #(
     end
   end
 
+  // Form the offset within the segment
+  // The subtract stays in this stage, after the select, because stage 2 is filled by the tree.
+  assign offset = value_in - origin;
+
   // Register the segment
   always_ff @(posedge clk) begin
-    s2_value <= value_in;
-    s2_origin <= origin;
+    s2_offset <= offset;
     s2_slope <= slope;
     s2_base <= base;
   end
 
-  // Form the offset within the segment
-  assign offset = s2_value - s2_origin;
-
   // Build the partial products and the base
   for (genvar j = 0; j < INPUT_WIDTH; j++) begin : g_rows
-    assign rows[j] = offset[j] ? SUM_WIDTH'(s2_slope) << j : '0;
+    assign rows[j] = s2_offset[j] ? SUM_WIDTH'(s2_slope) << j : '0;
   end
   assign rows[PRODUCT_ROWS-1] = SUM_WIDTH'(s2_base) << SHIFT;
 

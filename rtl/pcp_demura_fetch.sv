@@ -15,10 +15,10 @@ module pcp_demura_fetch (
   input  logic [31:0] hb_wdata,
   input  logic [3:0]  hb_wstrb,
   output logic        demura_ready,
-  output logic [47:0] s6_gain0,
-  output logic [47:0] s6_gain1,
-  output logic [51:0] s6_offset0,
-  output logic [51:0] s6_offset1,
+  output logic [47:0] s7_gain0,
+  output logic [47:0] s7_gain1,
+  output logic [51:0] s7_offset0,
+  output logic [51:0] s7_offset1,
   output logic        hb_done,
   output logic [31:0] hb_rdata
 );
@@ -69,6 +69,7 @@ module pcp_demura_fetch (
   logic        host_grant;
   logic        host_issue1;
   logic        host_issue2;
+  logic        host_issue3;
 
   logic [4:0]  sram_enable;
   logic [4:0]  sram_write;
@@ -78,6 +79,7 @@ module pcp_demura_fetch (
   logic [8:0]  odd_address;
   logic [31:0] sram_dout [5];
   logic [31:0] port1_unused [5];
+  logic [31:0] host_read_data [5];
 
   logic [31:0] capture_gain_even;
   logic [31:0] capture_gain_odd;
@@ -119,8 +121,8 @@ module pcp_demura_fetch (
   logic signed [14:0] gain_step;
   logic signed [14:0] offset_step;
 
-  logic [2:0]  tag_valid;
-  logic [2:0]  tag_start;
+  logic [3:0]  tag_valid;
+  logic [3:0]  tag_start;
 
   logic [13:0]        lane_gain_right [4];
   logic signed [13:0] lane_offset_right [4];
@@ -158,8 +160,8 @@ module pcp_demura_fetch (
   end
 
   // Start a job per line and per grid column
-  // A pair at x0 mod 64 = 0 starts the fetch of column gx+2. The lanes load the armed segment two and
-  // three cycles after that pair, and the job rewrites it only from the sixth cycle on.
+  // A pair at x0 mod 64 = 0 starts the fetch of column gx+2. The lanes load the armed segment three and
+  // four cycles after that pair, and the job rewrites it only from the sixth cycle on.
   assign segment_start = s1_valid && s1_x0[5:0] == 6'd0 && !line_req;
   assign first_issue = line_req;
   assign second_issue = segment_start || (job_active && line_job && step == 4'd4 && !line_req);
@@ -220,12 +222,14 @@ module pcp_demura_fetch (
       host_pending <= 1'b0;
       host_issue1 <= 1'b0;
       host_issue2 <= 1'b0;
+      host_issue3 <= 1'b0;
       hb_done <= 1'b0;
     end else begin
       host_pending <= (host_pending && !host_grant) || (hb_valid && host_bank_hit);
       host_issue1 <= host_grant;
       host_issue2 <= host_issue1;
-      hb_done <= host_issue2;
+      host_issue3 <= host_issue2;
+      hb_done <= host_issue3;
     end
   end
 
@@ -337,15 +341,24 @@ module pcp_demura_fetch (
     .dout1  (port1_unused[BankOffsetOdd])
   );
 
+  // Capture each bank's read data beside the bank
+  // The banks stand far apart, so the half cycle after the falling edge cannot also cross the die
+  // through the bank select. The capture costs the host one cycle.
+  always_ff @(posedge clk_core) begin
+    for (int bank = 0; bank < 5; bank++) begin
+      host_read_data[bank] <= sram_dout[bank];
+    end
+  end
+
   // Return host read data
   // Keep hb_rdata at zero outside the done cycle of a read, so that it can be merged with other
   // read data by an OR.
   always_ff @(posedge clk_core) begin
     hb_rdata <= 32'd0;
-    if (host_issue2 && !host_write) begin
+    if (host_issue3 && !host_write) begin
       for (int bank = 0; bank < 5; bank++) begin
         if (host_bank[bank]) begin
-          hb_rdata <= sram_dout[bank];
+          hb_rdata <= host_read_data[bank];
         end
       end
     end
@@ -421,14 +434,14 @@ module pcp_demura_fetch (
   // Delay pair tags to the lane stages
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tag_valid <= 3'd0;
+      tag_valid <= 4'd0;
     end else begin
-      tag_valid <= {tag_valid[1:0], s1_valid};
+      tag_valid <= {tag_valid[2:0], s1_valid};
     end
   end
 
   always_ff @(posedge clk_core) begin
-    tag_start <= {tag_start[1:0], s1_x0[5:0] == 6'd0};
+    tag_start <= {tag_start[2:0], s1_x0[5:0] == 6'd0};
   end
 
   // Accumulate per colour
@@ -442,12 +455,12 @@ module pcp_demura_fetch (
       .gain_step_in     (gain_step),
       .offset_step_in   (offset_step),
       .zone_gain_in     (column_zone_gain),
-      .gain_valid       (tag_valid[1]),
-      .gain_start       (tag_start[1]),
-      .zone_valid       (tag_valid[2]),
-      .zone_start       (tag_start[2]),
-      .offset_valid     (tag_valid[2]),
-      .offset_start     (tag_start[2]),
+      .gain_valid       (tag_valid[2]),
+      .gain_start       (tag_start[2]),
+      .zone_valid       (tag_valid[3]),
+      .zone_start       (tag_start[3]),
+      .offset_valid     (tag_valid[3]),
+      .offset_start     (tag_start[3]),
       .gain_right       (lane_gain_right[colour]),
       .offset_right     (lane_offset_right[colour]),
       .gain0            (lane_gain0[colour]),
@@ -456,10 +469,10 @@ module pcp_demura_fetch (
       .offset1          (lane_offset1[colour])
     );
 
-    assign s6_gain0[47 - 12 * colour -: 12] = lane_gain0[colour];
-    assign s6_gain1[47 - 12 * colour -: 12] = lane_gain1[colour];
-    assign s6_offset0[51 - 13 * colour -: 13] = lane_offset0[colour];
-    assign s6_offset1[51 - 13 * colour -: 13] = lane_offset1[colour];
+    assign s7_gain0[47 - 12 * colour -: 12] = lane_gain0[colour];
+    assign s7_gain1[47 - 12 * colour -: 12] = lane_gain1[colour];
+    assign s7_offset0[51 - 13 * colour -: 13] = lane_offset0[colour];
+    assign s7_offset1[51 - 13 * colour -: 13] = lane_offset1[colour];
   end
 
   // Check that pairs wait for the line prefetch

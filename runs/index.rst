@@ -64,9 +64,19 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 118,896
      - 5.25 (core)
+   * - 1e04c98 with the stage rebalancing (committed with this row)
+     - placement, before timing repair
+     - -4.653
+     - -255.2
+     - +0.046
+     - not routed
+     - not routed
+     - 113,453
+     - 5.20 (core)
 
 Records
 -------
 
 * ``synthesis.rst``: first synthesis, the full-adder trees and the choice of SEGMENTS.
 * ``placement.rst``: the outline derived from the synthesized netlist and the first placement.
+* ``timing.rst``: the first timing fixes in the RTL after placement.

@@ -1,0 +1,215 @@
+# Baselard-PCP clock tree
+
+set input_db 3_stitch.odb
+source $env(PROJECT_ROOT)/flow/scripts/setup.tcl
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Find the divider flop behind the clock mux
+set clock_mux ""
+foreach inst [$block getInsts] {
+    if {[string match */u_clock_mux [$inst getName]]} {
+        set clock_mux $inst
+    }
+}
+if {$clock_mux eq ""} {
+    error "no clock mux u_clock_mux found"
+}
+set driver [[[$clock_mux findITerm A0] getNet] getFirstOutput]
+set divider_path [list $clock_mux]
+while {[regexp {__(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+    lappend divider_path [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+}
+set divider [$driver getInst]
+set feedback [[[$divider findITerm D] getNet] getFirstOutput]
+lappend divider_path $divider [$feedback getInst]
+puts "\[stage\] divider [$divider getName], clock mux [$clock_mux getName]"
+
+# Move the divider, its buffers and the mux beside the clk_core pin
+# The divider is clocked from the root of clk_core's tree, so it stands where that root enters.
+set clk_core_port [$block findBTerm clk_core]
+lassign [$clk_core_port getFirstPinLocation] found pin_x pin_y
+set row [expr {$pin_y + 4 * [ord::microns_to_dbu 2.72]}]
+foreach inst $divider_path {
+    $inst setLocation $pin_x $row
+    incr row [ord::microns_to_dbu 2.72]
+}
+
+# Drop the buffers between the divider and the mux
+# Placement buffered the wire between them, which is now a few rows long.
+set divider_net [[$divider findITerm Q] getNet]
+foreach inst $divider_path {
+    if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set buffered [[$inst findITerm X] getNet]
+    foreach load [$buffered getITerms] {
+        if {[$load isInputSignal]} {
+            $load connect $divider_net
+        }
+    }
+    puts "\[stage\] removing [$inst getName] between the divider and the mux"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $buffered
+}
+set divider_path [list $clock_mux $divider [$feedback getInst]]
+
+# Take the divider's other loads off the clock path
+# The divider also feeds its scan neighbour and any logic that reads it, wherever those stand, so
+# a buffer beside it carries them.
+foreach inst [lrange $divider_path 1 end] {
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set others {}
+        foreach load [[$pin getNet] getITerms] {
+            if {[$load isInputSignal] && [$load getInst] ni $divider_path} {
+                lappend others $load
+            }
+        }
+        if {[llength $others] == 0} {
+            continue
+        }
+        set name [string map {/ _} [$inst getName]]_other_loads
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm X] connect $net
+        foreach load $others {
+            $load connect $net
+        }
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "\[stage\] [llength $others] loads of [$inst getName] moved behind $name"
+    }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the tree builder
+# The builder gives the macros a tree of their own and then delays it to match the registers, by
+# several nanoseconds at ss here, so each SRAM clock pin joins the leaf of its nearest flop instead.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || ![string match clk* [[$pin getMTerm] getName]]} {
+            continue
+        }
+        set box [$pin getBBox]
+        set nearest ""
+        foreach sink [$net getITerms] {
+            if {[[$sink getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            lassign [[$sink getInst] getLocation] x y
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $sink
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "no flop shares the clock of [$inst getName]/[[$pin getMTerm] getName]"
+        }
+        lappend macro_clocks $pin $nearest
+        $pin disconnect
+    }
+}
+puts "\[stage\] [expr {[llength $macro_clocks] / 2}] SRAM clock pins held back from the tree builder"
+
+# Build the trees
+# clk_cfg gets a tree of its own from the mux output. The trees carry no non-default rule, since
+# timing repair after the tree fails on one (ODB-0445).
+set start [clock seconds]
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable -apply_ndr none
+repair_clock_nets
+puts "\[stage\] clock trees in [expr {[clock seconds] - $start}] s"
+
+# Put the mux back beside the divider
+# The tree builder moves a cell that drives a tree towards that tree's sinks, which would leave the
+# divider's output a long wire.
+lassign [$divider getLocation] x y
+$clock_mux setLocation $x [expr {$y + [ord::microns_to_dbu 2.72]}]
+
+# Drive each tree from a strong buffer at its source
+# The clock ports carry the neighbour's buf_2 and the clk_cfg source is a mux2_1, and either alone
+# gives the long wire to its tree's root several nanoseconds of slew at ss.
+proc buffer_clock_source {driver x y name} {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[$driver getNet] getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_source_buffer \
+        -net_name ${name}_source
+    foreach load [[$driver getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            return [[[$load getInst] findITerm X] getNet]
+        }
+    }
+}
+foreach port {clk_core clk_rx clk_tx} {
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    set source($port) [buffer_clock_source $bterm $x [expr {$y + 2 * [ord::microns_to_dbu 2.72]}] $port]
+}
+lassign [$clock_mux getLocation] x y
+buffer_clock_source [$clock_mux findITerm X] $x [expr {$y + [ord::microns_to_dbu 2.72]}] clk_cfg
+
+# Clock the divider from the clk_core trunk
+# The tree builder takes the divider for a leaf, which would add clk_core's whole insertion delay
+# ahead of clk_cfg's tree. Moving its clock pin to the source buffer puts it ahead of every leaf.
+set divider_clock [$divider findITerm CLK]
+set leaf_net [$divider_clock getNet]
+set trunk_net $source(clk_core)
+if {$leaf_net ne $trunk_net} {
+    $divider_clock connect $trunk_net
+    set loads 0
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+        puts "\[stage\] removing [$leaf_buffer getName], which clocked only the divider"
+        odb::dbInst_destroy $leaf_buffer
+        odb::dbNet_destroy $leaf_net
+    }
+}
+puts "\[stage\] divider clocked from [$trunk_net getName]"
+
+# Hang each SRAM clock pin on its nearest flop's leaf
+foreach {pin sink} $macro_clocks {
+    $pin connect [$sink getNet]
+}
+detailed_placement
+
+# Time the design with the built trees
+set ::clock_tree_built 1
+source $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc
+estimate_parasitics -placement
+report_clock_latency
+puts "\[stage\] after the tree: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+
+# Repair setup, then hold
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+puts "\[stage\] timing repair in [expr {[clock seconds] - $start}] s"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_design_area
+puts "\[stage\] after repair: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+
+# Write the clocked design
+write_db $env(BUILD)/4_cts.odb
+puts "\[stage\] wrote 4_cts.odb"
