@@ -64,7 +64,7 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 118,896
      - 5.25 (core)
-   * - 1e04c98 with the stage rebalancing (committed with this row)
+   * - 207b8fa
      - placement, before timing repair
      - -4.653
      - -255.2
