@@ -7,7 +7,8 @@ how to place and connect it, and what the top level must provide.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff/`` from the routed database.
+The views below are built from the routed database. The block has not been routed yet, so none of
+them exists at this point; this section lists what the hand-off will hold.
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,10 @@ an insertion delay of at most 3.5 ns in every domain and 4.0 ns for clk_cfg from
 
 In scan shift, drive the chip's test clock into clk_core, clk_rx and clk_tx, with test_mode and scan_en
 high. clk_cfg then follows clk_core.
+
+stby_ack leaves the block from a clk_core register with an output budget of 6.0 ns, half a period,
+since the chip's clock controller samples it on clk_core. The requirements give it no figure of its
+own.
 
 Reset and standby
 -----------------
