@@ -5,6 +5,7 @@
     "rtl/pcp_aging_lane.sv",
     "rtl/pcp_axi_slave.sv",
     "rtl/pcp_carry_save_tree.sv",
+    "rtl/pcp_chroma_lane.sv",
     "rtl/pcp_clock_divider.sv",
     "rtl/pcp_clock_gate.sv",
     "rtl/pcp_compensate.sv",
@@ -26,7 +27,8 @@
     "rtl/pcp_standby_ctrl.sv",
     "rtl/pcp_stress_accum.sv",
     "rtl/pcp_sync_bit.sv",
-    "rtl/pcp_white_extract.sv"
+    "rtl/pcp_white_extract.sv",
+    "rtl/pcp_white_pixel.sv"
   ],
   "inc": [],
   "clocks": [
