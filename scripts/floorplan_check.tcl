@@ -269,6 +269,82 @@ foreach {region boxes} $regions {
     puts [format "      density %-14s %5.1f%% (%.0f of %.0f um2 of rows)" $region $density $cell_area $row_area]
 }
 
+# Trace the scan chains
+# Each chain is followed from its scan input through buffers, lockup latches and scan flops to
+# its scan output, and the chain lengths are held to the balance target.
+set chain_count 8
+set chain_tolerance 10.0
+proc chain_ends {net depth} {
+    set ends {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend ends [list port [$bterm getName]]
+        }
+    }
+    if {$depth > 20} {
+        return $ends
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set name [[$load getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$name eq "SCD"} {
+            lappend ends [list flop $inst]
+        } elseif {$name eq "D" && [regexp {__dlxtn_} $master]} {
+            lappend ends [list latch $inst]
+        } elseif {$name eq "A" && [regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+            set through [[$inst findITerm X] getNet]
+            if {$through ne "NULL"} {
+                lappend ends {*}[chain_ends $through [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $ends
+}
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$placed findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        result "chain $index" 0 "no scan_in\[$index\] port or net"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set ended ""
+    while {$net ne "NULL"} {
+        set ends [chain_ends $net 0]
+        if {[llength $ends] != 1 || $length > 100000} {
+            break
+        }
+        lassign [lindex $ends 0] kind object
+        if {$kind eq "port"} {
+            if {$object eq "scan_out\[$index\]"} {
+                set ended $object
+            }
+            break
+        }
+        if {$kind eq "flop"} {
+            incr length
+        }
+        set net [[$object findITerm Q] getNet]
+    }
+    if {$ended eq ""} {
+        result "chain $index" 0 "does not reach scan_out\[$index\] after $length flops"
+    } else {
+        lappend lengths $length
+    }
+}
+if {[llength $lengths] == $chain_count} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+    result "scan chains" [expr {$shortest > 0 && $spread <= $chain_tolerance}] \
+        [format "%d chains of %s flops, spread %.1f%% (target at most %.0f%%)" $chain_count [join $lengths /] $spread $chain_tolerance]
+}
+
 # Verdict
 if {$misses > 0} {
     puts "FLOORPLAN CHECK FAILED: $misses misses"

@@ -44,6 +44,27 @@ detailed_placement
 check_placement -verbose
 puts "\[stage\] detailed placement in [expr {[clock seconds] - $start}] s"
 
+# Stitch the scan chains
+# The chains follow the legalized cells' places, and a second design repair buffers scan enable and
+# the chain links. Stitched before the first repair, the chains kept that repair running for over
+# 20 minutes instead of 9.
+source $env(PROJECT_ROOT)/flow/scripts/stitch.tcl
+set start [clock seconds]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+puts "\[stage\] scan repair and legalization in [expr {[clock seconds] - $start}] s"
+
+# Repair setup on ideal clocks
+# The worst paths after placement are wire-bound control fanouts and full-adder chains, which
+# resizing and rebuffering close here while cells can still move; the tree stage repairs again.
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+puts "\[stage\] setup repair in [expr {[clock seconds] - $start}] s"
+
 # Report the placed design
 estimate_parasitics -placement
 report_design_area
@@ -51,4 +72,5 @@ puts "\[stage\] worst setup slack [format %.3f [sta::worst_slack -max]] ns, wors
 
 # Write the placement
 write_db $env(BUILD)/3_place.odb
-puts "\[stage\] wrote 3_place.odb"
+write_verilog -remove_cells sky130_fd_sc_hd__tapvpwrvgnd_1 $env(BUILD)/3_place.v
+puts "\[stage\] wrote 3_place.odb and 3_place.v"

@@ -1,8 +1,6 @@
 # Baselard-PCP scan stitching
 
-set input_db 3_place.odb
-source $env(PROJECT_ROOT)/flow/scripts/setup.tcl
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+# Placement sources this file after the first legalization.
 set chain_count 8
 
 # Find the clock domain behind a clock net
@@ -333,17 +331,3 @@ if {$spread > 10.0} {
 
 # Connect the supplies of the new cells
 global_connect
-
-# Buffer scan enable and the long chain links
-estimate_parasitics -placement
-repair_design
-
-# Legalize the new cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
-
-# Write the stitched design
-write_db $env(BUILD)/3_stitch.odb
-write_verilog -remove_cells sky130_fd_sc_hd__tapvpwrvgnd_1 $env(BUILD)/3_stitch.v
-puts "\[stage\] wrote 3_stitch.odb and 3_stitch.v"
