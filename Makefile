@@ -27,16 +27,17 @@ SETUP_INPUTS := flow/scripts/setup.tcl constraints/baselard_pcp_func.sdc
 FLOORPLAN_INPUTS := flow/scripts/floorplan.tcl flow/pin_order.csv $(SETUP_INPUTS)
 SCAN_INPUTS := flow/scripts/scan.tcl $(SETUP_INPUTS)
 PDN_INPUTS := flow/scripts/pdn.tcl $(SETUP_INPUTS)
-PLACE_INPUTS := flow/scripts/place.tcl $(SETUP_INPUTS)
+PLACE_INPUTS := flow/scripts/place.tcl flow/scripts/stitch.tcl $(SETUP_INPUTS)
 REPORT_INPUTS := flow/scripts/report.tcl $(SETUP_INPUTS)
-STITCH_INPUTS := flow/scripts/stitch.tcl $(SETUP_INPUTS)
 CTS_INPUTS := flow/scripts/cts.tcl $(SETUP_INPUTS)
+GRT_INPUTS := flow/scripts/global_route.tcl $(SETUP_INPUTS)
 ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
 GDS_INPUTS := flow/scripts/gds.py
+VIEWS_INPUTS := flow/scripts/views.tcl constraints/baselard_pcp_func.sdc constraints/baselard_pcp_shift.sdc flow/pin_order.csv
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow \
-	stitch cts route gds check-scan check-clocks
+	cts grt route gds views check-scan check-clocks check-reset checks signoff
 
 all: report check-floorplan
 
@@ -111,17 +112,17 @@ picture: report
 	klayout -zz -rd def_path=$(BUILD)/3_place.def -rd lef_paths=$(PICTURE_LEFS) \
 	  -rd out_path=runs/placed.png -r scripts/layout_picture.py
 
-# Scan chains, clock trees, routing and GDS
-stitch: place
-	$(call stage,stitch,$(BUILD)/stamps/place,$(STITCH_INPUTS),$(BUILD)/3_stitch.odb,\
-	  $(OPENROAD) flow/scripts/stitch.tcl)
-
-cts: stitch
-	$(call stage,cts,$(BUILD)/stamps/stitch,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
+# Clock trees, routing and GDS
+cts: place
+	$(call stage,cts,$(BUILD)/stamps/place,$(CTS_INPUTS),$(BUILD)/4_cts.odb,\
 	  $(OPENROAD) flow/scripts/cts.tcl)
 
-route: cts
-	$(call stage,route,$(BUILD)/stamps/cts,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,\
+grt: cts
+	$(call stage,grt,$(BUILD)/stamps/cts,$(GRT_INPUTS),$(BUILD)/5_1_grt.odb,\
+	  $(OPENROAD) flow/scripts/global_route.tcl)
+
+route: grt
+	$(call stage,route,$(BUILD)/stamps/grt,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,\
 	  $(OPENROAD) flow/scripts/route.tcl)
 
 gds: route
@@ -132,11 +133,22 @@ gds: route
 	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
 	    -rd out_file=$(BUILD)/6_final.gds -r flow/scripts/gds.py)
 
-check-scan: stitch
+# Hand-off views
+# Each corner's timing model is written in a session of its own.
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+
+views: route
+	$(call stage,views,$(BUILD)/stamps/route,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
+	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
+
+check-scan: place
 	scripts/scan_check
 
 check-clocks: cts
 	$(OPENROAD) scripts/clock_check.tcl
+
+check-reset: synth
+	scripts/reset_check
 
 # Floorplan targets
 check-floorplan: place
@@ -150,6 +162,17 @@ bench:
 	signoff run signoff/baselard_pcp.toml --only lock,design,bench,mutants
 
 ci: bench place check-floorplan early
+
+# Full sign-off from a clean checkout
+# The project's own checks run first, and each one's failure is reported without stopping the
+# others, so that one run gives every figure.
+checks: check-floorplan check-scan check-clocks check-reset
+
+signoff: gds views
+	@status=0; for check in check-floorplan check-scan check-clocks check-reset; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
+	signoff run signoff/baselard_pcp.toml || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

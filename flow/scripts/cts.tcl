@@ -1,6 +1,6 @@
 # Baselard-PCP clock tree
 
-set input_db 3_stitch.odb
+set input_db 3_place.odb
 source $env(PROJECT_ROOT)/flow/scripts/setup.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -55,6 +55,12 @@ foreach inst $divider_path {
 }
 set divider_path [list $clock_mux $divider [$feedback getInst]]
 
+# Strengthen the divider and the mux
+# Both stand ahead of every clk_cfg sink, and the smallest sizes cost about 0.5 ns of clk_cfg's
+# 4.0 ns insertion limit.
+$divider swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfrbp_2]
+$clock_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_4]
+
 # Take the divider's other loads off the clock path
 # The divider also feeds its scan neighbour and any logic that reads it, wherever those stand, so
 # a buffer beside it carries them.
@@ -89,9 +95,17 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Take the divider and the mux's test input off clk_core
+# Both join the trunk at the clk_core pin after the tree, so that clk_cfg starts ahead of every
+# clk_core leaf. The test input serves only scan shift.
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+set mux_test_input [$clock_mux findITerm A1]
+$mux_test_input disconnect
+
 # Take the SRAM clock pins off the tree builder
 # The builder gives the macros a tree of their own and then delays it to match the registers, by
-# several nanoseconds at ss here, so each SRAM clock pin joins the leaf of its nearest flop instead.
+# several nanoseconds at ss here, so each SRAM is clocked from its nearest flop's branch instead.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -125,12 +139,24 @@ foreach inst [$block getInsts] {
 puts "\[stage\] [expr {[llength $macro_clocks] / 2}] SRAM clock pins held back from the tree builder"
 
 # Build the trees
-# clk_cfg gets a tree of its own from the mux output. The trees carry no non-default rule, since
-# timing repair after the tree fails on one (ODB-0445).
+# Each clock gets a tree of its own, clk_cfg from the mux output, and each clock gate's output a
+# tree of its own, which the builder does not balance against the ungated clk_cfg sinks. Balancing
+# them had cost about 0.3 ns of clk_cfg insertion at ss (5.48 ns against 5.19 ns of clk_cfg
+# insertion at ss). Clusters of up to 30 sinks within 100 um keep clk_core's H-tree one level
+# shorter. The trees carry no non-default rule, since timing repair after the tree fails on one
+# (ODB-0445).
 set start [clock seconds]
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+set clock_mux_net [[$clock_mux findITerm X] getNet]
+set tree_nets [list clk_core clk_rx clk_tx [$clock_mux_net getName]]
+foreach inst [$block getInsts] {
+    if {[regexp {__sdlclkp_} [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+puts "\[stage\] tree builder on [llength $tree_nets] nets: [join $tree_nets {, }]"
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 -apply_ndr none
 repair_clock_nets
 puts "\[stage\] clock trees in [expr {[clock seconds] - $start}] s"
 
@@ -161,33 +187,39 @@ foreach port {clk_core clk_rx clk_tx} {
 lassign [$clock_mux getLocation] x y
 buffer_clock_source [$clock_mux findITerm X] $x [expr {$y + [ord::microns_to_dbu 2.72]}] clk_cfg
 
-# Clock the divider from the clk_core trunk
-# The tree builder takes the divider for a leaf, which would add clk_core's whole insertion delay
-# ahead of clk_cfg's tree. Moving its clock pin to the source buffer puts it ahead of every leaf.
-set divider_clock [$divider findITerm CLK]
-set leaf_net [$divider_clock getNet]
+# Clock the divider and the mux's test input from the clk_core trunk
 set trunk_net $source(clk_core)
-if {$leaf_net ne $trunk_net} {
-    $divider_clock connect $trunk_net
-    set loads 0
-    foreach iterm [$leaf_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads == 0} {
-        set leaf_buffer [[$leaf_net getFirstOutput] getInst]
-        puts "\[stage\] removing [$leaf_buffer getName], which clocked only the divider"
-        odb::dbInst_destroy $leaf_buffer
-        odb::dbNet_destroy $leaf_net
-    }
-}
-puts "\[stage\] divider clocked from [$trunk_net getName]"
+$divider_clock connect $trunk_net
+$mux_test_input connect $trunk_net
+puts "\[stage\] divider and clock mux test input clocked from [$trunk_net getName]"
 
-# Hang each SRAM clock pin on its nearest flop's leaf
+# Clock each SRAM from its nearest flop's branch
+# A buffer beside the SRAM's clock pins hangs on the net that drives the nearest flop's leaf buffer,
+# so the SRAM sees one buffer stage from that branch point as the flop does, without loading the
+# leaf with the wire into the macro's halo.
+set sram_buffers 0
 foreach {pin sink} $macro_clocks {
-    $pin connect [$sink getNet]
+    set inst [$pin getInst]
+    set key "[$inst getName] [[$sink getNet] getName]"
+    if {![info exists sram_clock_net($key)]} {
+        set leaf_buffer [[[$sink getNet] getFirstOutput] getInst]
+        set branch [[$leaf_buffer findITerm A] getNet]
+        set name "[string map {/ _} [$inst getName]]_clock_$sram_buffers"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] ${name}_buffer]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $branch
+        [$buffer findITerm X] connect $net
+        set box [$pin getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set sram_clock_net($key) $net
+        incr sram_buffers
+    }
+    $pin connect $sram_clock_net($key)
 }
+puts "\[stage\] $sram_buffers SRAM clock buffers on the branches of their nearest flops"
+global_connect
 detailed_placement
 
 # Time the design with the built trees

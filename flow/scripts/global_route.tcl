@@ -1,0 +1,51 @@
+# Baselard-PCP global routing
+
+set ::clock_tree_built 1
+set input_db 4_cts.odb
+source $env(PROJECT_ROOT)/flow/scripts/setup.tcl
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file mkdir $env(BUILD)/reports
+
+# Route signals and clocks on met1 to met4
+# met5 carries only the grid, which is the block's supply pins.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Leave room on the lower layers
+# Pin access crowds met1 and met2 beside the SRAMs, so the router plans with less of them and
+# detailed routing then converges sooner.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Route globally
+set start [clock seconds]
+global_route -congestion_iterations 50 -congestion_report_file $env(BUILD)/reports/congestion.rpt -verbose
+puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
+
+# Repair timing on global-route parasitics
+# The routes are longer than placement's estimate, so setup and hold are repaired again and the
+# changed nets are routed incrementally before antenna repair.
+set start [clock seconds]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $env(BUILD)/reports/congestion_repair.rpt
+puts "\[stage\] timing repair at global route in [expr {[clock seconds] - $start}] s"
+
+# Repair antennas
+# The margin of 30% leaves room for the detours that detailed routing adds.
+set start [clock seconds]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+puts "\[stage\] antenna repair in [expr {[clock seconds] - $start}] s"
+
+# Report timing and congestion at global route
+estimate_parasitics -global_routing
+report_design_area
+puts "\[stage\] at global route: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+write_db $env(BUILD)/5_1_grt.odb
+puts "\[stage\] wrote 5_1_grt.odb, congestion in reports/congestion.rpt"

@@ -1,0 +1,38 @@
+# Baselard-PCP hand-off views
+
+# Load one corner
+# Each corner is written in a session of its own, since with several corners loaded the timing
+# model of the fast corner takes the slow corner's clock-to-output delays.
+set corner $env(VIEW_CORNER)
+set views $env(BUILD)/views
+file mkdir $views
+read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
+read_liberty $env(SRAM_LIB)
+read_db $env(BUILD)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc
+puts "\[stage\] views for $corner"
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set_propagated_clock [all_clocks]
+
+# Write the timing model
+# The model carries the tree's insertion delay, so the source latency is taken out first.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name baselard_pcp_${corner} $views/baselard_pcp_${corner}.lib
+puts "\[stage\] wrote baselard_pcp_${corner}.lib"
+
+# Write the corner-free views once
+if {$corner eq "tt_025C_1v80"} {
+    write_spef $views/baselard_pcp.spef
+    write_abstract_lef -bloat_occupied_layers $views/baselard_pcp.lef
+    write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
+        sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 \
+        sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12} $views/baselard_pcp.v
+    file copy -force $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc $views/baselard_pcp_func.sdc
+    file copy -force $env(PROJECT_ROOT)/constraints/baselard_pcp_shift.sdc $views/baselard_pcp_shift.sdc
+    file copy -force $env(PROJECT_ROOT)/flow/pin_order.csv $views/baselard_pcp_pins.csv
+    puts "\[stage\] wrote baselard_pcp.spef, .lef, .v, the SDC files and the pin order"
+}
