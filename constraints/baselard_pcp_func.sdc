@@ -110,3 +110,14 @@ set async_inputs [get_ports {rx_lock stby_req rst_n}]
 set_input_delay -clock clk_core 0.0 $async_inputs
 set_max_delay -ignore_clock_latency -from $async_inputs 12.121
 set_false_path -hold -from $async_inputs
+
+# Bound the scan links between asynchronous domains in the flow
+# With scan_en free, the chains join clk_rx, clk_cfg, clk_core and clk_tx through lockup latches,
+# which the functional mode never uses and the shift mode times on one test clock. The flow holds
+# them to one core period and leaves their hold to the lockup latches.
+if {[info exists ::flow_free_test_inputs]} {
+    foreach {from to} {clk_rx clk_cfg clk_cfg clk_rx clk_tx clk_cfg clk_cfg clk_tx clk_rx clk_tx clk_tx clk_rx} {
+        set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] 12.121
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}

@@ -1,14 +1,19 @@
 include = "signoff/baselard_pcp.limits.toml"
 design = "design.json"
 
+# The routed database by default; -D stage=3_place judges the placement
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/$stage.odb"
+gds = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/baselard_pcp_func.sdc"]
+sdc = ["constraints/baselard_pcp_func.sdc", "constraints/baselard_pcp_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -25,6 +30,17 @@ name = "stby_ack"
 modes = ["func"]
 output_ns = [0.0, 6.0]
 
+# Scan ports in the functional mode, held by the chip and given stby_ack's half-period budget
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
 # Scan shift ports, half a test clock period each way
 [[timing.port]]
 name = "*"
@@ -38,3 +54,58 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched in the flow"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain passes between clock domains through a lockup latch that holds the bit for half a test clock"
+
+# AXI4-Lite bits that the register map leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "every register and table word is 32 bits wide and word-aligned, so the byte offset is ignored"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["stby_req", "rx_lock"]
+reason = "outside pins that the specification calls asynchronous, each through a two-flop synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_standby.rx_hold"]
+modes = ["func"]
+reason = "the chip reset and the lock-loss reset assert asynchronously and release through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins follow rst_n directly, which the tester holds inactive while it shifts"
+
+# Scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["u_output_fifo.rd_gray"]
+to = ["scan_out[7]"]
+reason = "the last chain ends on a clk_tx flop, and scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
+
+# FIFO pointers and handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.ovf_toggle", "u_input_fifo.rd_gray", "u_input_fifo.wr_gray", "u_input_fifo.rd_bin[4]", "u_input_fifo.wr_bin[4]", "u_output_fifo.flush_req", "u_output_fifo.flush_ack", "u_output_fifo.rd_gray", "u_output_fifo.wr_gray", "u_output_fifo.rd_bin[5]", "u_output_fifo.wr_bin[5]"]
+reason = "Gray-coded FIFO pointers and toggles, each bit through a two-flop synchronizer; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
+
+# FIFO words and the flush range
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.storage", "u_output_fifo.storage", "u_output_fifo.flush_bin", "u_output_fifo.start_bin"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them, and the flush range is held stable until the synchronized flush toggle announces it"
