@@ -159,9 +159,9 @@ early: place
 	signoff run signoff/baselard_pcp.toml --early build/flow/3_place.odb
 
 bench:
-	signoff run signoff/baselard_pcp.toml --only lock,design,bench,mutants
+	signoff run signoff/baselard_pcp.toml --only lock,design,bench,mutants,coverage
 
-ci: bench place check-floorplan early
+ci: bench place check-floorplan early check-reset
 
 # Full sign-off from a clean checkout
 # The project's own checks run first, and each one's failure is reported without stopping the
