@@ -79,7 +79,7 @@ foreach inst [lrange $divider_path 1 end] {
             continue
         }
         set name [string map {/ _} [$inst getName]]_other_loads
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] ${name}_buffer]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm A] connect [$pin getNet]
         [$buffer findITerm X] connect $net
@@ -88,7 +88,7 @@ foreach inst [lrange $divider_path 1 end] {
         }
         $buffer setLocation {*}[$inst getLocation]
         $buffer setPlacementStatus PLACED
-        puts "\[stage\] [llength $others] loads of [$inst getName] moved behind $name"
+        puts "\[stage\] [llength $others] loads of [$inst getName] moved behind ${name}_buffer"
     }
 }
 global_connect

@@ -10,7 +10,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Route in detail
 set start [clock seconds]
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+# The global route still overflows, so the router stops after 20 iterations and the violations
+# left stand in reports/route_drc.rpt.
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 20 \
     -output_drc $env(BUILD)/reports/route_drc.rpt -save_guide_updates -verbose 1
 puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $env(BUILD)/reports/antenna.rpt
