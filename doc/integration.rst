@@ -7,8 +7,9 @@ how to place and connect it, and what the top level must provide.
 Views
 -----
 
-The views below are built from the routed database. The block has not been routed yet, so none of
-them exists at this point; this section lists what the hand-off will hold.
+``make views`` writes the views below into build/flow/views from the routed database, and
+``make gds`` writes build/flow/6_final.gds. The block has not been routed yet, so none of them has
+been built; this section lists what the hand-off will hold.
 
 .. list-table::
    :header-rows: 1
@@ -16,19 +17,19 @@ them exists at this point; this section lists what the hand-off will hold.
 
    * - View
      - Use
-   * - baselard_pcp.gds
+   * - 6_final.gds
      - Layout for the chip's GDS merge
    * - baselard_pcp.lef
      - Abstract for placement and routing at the top
    * - baselard_pcp_ss_100C_1v60.lib, baselard_pcp_ff_n40C_1v95.lib, baselard_pcp_tt_025C_1v80.lib
      - Timing models, each written in a session with that corner alone
    * - baselard_pcp.v
-     - Final netlist
-   * - baselard_pcp_CORNER.spef
-     - Parasitics for flat timing at the top
+     - Final netlist, without fill and tap cells
+   * - baselard_pcp.spef
+     - Parasitics extracted with the platform's rules, for flat timing at the top
    * - baselard_pcp_func.sdc, baselard_pcp_shift.sdc
      - Block constraints by mode
-   * - pin_order.csv
+   * - baselard_pcp_pins.csv
      - Pin order along the south edge
 
 Timing figures that involve the SRAMs rest on their typical Liberty with a 10% derate, so they are
@@ -48,6 +49,9 @@ Drive clk_core from the chip PLL at 82.5 MHz. clk_cfg is an output: it is clk_co
 must clock the AXI4-Lite master, so that the master runs in phase with the slave and stops with it in
 standby. clk_rx and clk_tx come from the PHYs and are asynchronous to clk_core. The I/O budgets assume
 an insertion delay of at most 3.5 ns in every domain and 4.0 ns for clk_cfg from clk_core's pin.
+The clock trees built so far miss that on clk_core (4.4 ns at ss_100C_1v60) and clk_cfg (5.2 ns), so
+take the insertion from the timing models, whose port timing counts from the mean arrival at the
+port registers.
 
 In scan shift, drive the chip's test clock into clk_core, clk_rx and clk_tx, with test_mode and scan_en
 high. clk_cfg then follows clk_core.

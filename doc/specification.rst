@@ -276,6 +276,23 @@ in the constraints by a maximum delay that ignores clock latency, with its hold 
 The curve tables are written rarely, so each curve's registers sit behind a clock gate
 (``pcp_clock_gate``, sky130_fd_sc_hd__sdlclkp with its test enable on scan_en).
 
+Clock trees
+^^^^^^^^^^^
+
+Each clock port drives a clkbuf_16 beside its pin, and that buffer drives the clock's tree. The
+divider flop and the clock mux stand beside the clk_core pin and are clocked from that first buffer,
+ahead of every clk_core leaf, and the mux output drives a second clkbuf_16 that feeds clk_cfg's tree.
+The tree builder builds one tree for each clock and one for each clock gate's output, with clusters
+of up to 30 registers within 100 um on clk_core. Each SRAM is clocked through a clkbuf_8 beside the
+macro, hung on the branch that feeds the leaf of the SRAM's nearest register, so that the SRAM and
+that register see the same number of stages.
+
+The insertion limits (3.5 ns, 4.0 ns for clk_cfg from clk_core's pin) were set for the planned
+outline. On the outline that the synthesized design needs, the farthest register lies about 3.2 mm
+from the clk_core pin, and clk_core's tree takes about 4.4 ns at ss_100C_1v60, so both limits and
+the 0.6 ns skew limit of clk_core and clk_cfg are not met. The port budgets count from the mean
+arrival at the port registers, so the chip level sees the block's own insertion through them.
+
 Modes
 ^^^^^
 

@@ -73,6 +73,51 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 113,453
      - 5.20 (core)
+   * - d816a97
+     - synthesis, SEGMENTS 8, per-colour chroma lanes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 116,678
+     - 3.52
+   * - 2db9bcc
+     - placement with scan stitching and setup repair
+     - -0.002
+     - -0.003
+     - +0.045
+     - not routed
+     - not routed
+     - 116,678 before repair
+     - 3.79 (with macros)
+   * - 2db9bcc
+     - clock trees and timing repair
+     - -0.027
+     - not summed
+     - +0.053
+     - not routed
+     - not routed
+     - 116,678 before repair
+     - 3.83 (with macros)
+   * - 2db9bcc
+     - global route, 3 iterations (probe)
+     - not timed
+     - not timed
+     - not timed
+     - 67,070
+     - not routed
+     - 116,678 before repair
+     - 3.83 (with macros)
+   * - 2db9bcc
+     - global route, 3 iterations, layer adjustments halved (probe)
+     - not timed
+     - not timed
+     - not timed
+     - 37,149
+     - not routed
+     - 116,678 before repair
+     - 3.83 (with macros)
 
 Records
 -------
@@ -80,3 +125,6 @@ Records
 * ``synthesis.rst``: first synthesis, the full-adder trees and the choice of SEGMENTS.
 * ``placement.rst``: the outline derived from the synthesized netlist and the first placement.
 * ``timing.rst``: the first timing fixes in the RTL after placement.
+* ``clock_tree.rst``: six clock tree attempts against the insertion and skew limits.
+* ``routing.rst``: the first global routing, which overflows over the SRAMs.
+* ``mutants.rst``: the surviving mutant and the full adders whose inputs are tied to 0.

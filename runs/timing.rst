@@ -57,3 +57,54 @@ Synthesis merged the two pixels' copies of the chroma factor into one register, 
 open: keep the copies apart (one per colour), or recode the factor in radix 4 to halve the rows, and
 move the demura column captures (up to 0.83 ns short) beside their banks. Timing repair, which runs
 only after the clock tree, has not been run on this design, so none of these figures includes it.
+
+Second fix: per-colour chroma lanes
+===================================
+
+Cause
+-----
+
+Yosys merged equal registers inside one module, so the two pixels' chroma factors became one register.
+``(* keep *)`` on the variable did not stop it, since it marks the wire and not the flop. Hierarchical
+synthesis keeps every module, and merging never crosses a module boundary, so each pixel is now a
+module of its own (``pcp_white_pixel``) and each colour's stage 7 too (``pcp_chroma_lane``), with
+its own copy of the factor. Each copy drives the 24 row gates of one colour.
+
+The flow now also stitches the scan chains and repairs setup on ideal clocks inside placement, so
+the placed figure below includes that repair. It was run on the commit that adds the lanes, with
+the flow of the next commits.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clk_core at ss_100C_1v60
+     - 207b8fa, no repair
+     - lanes, no repair
+     - lanes, placed with repair
+   * - WNS
+     - -4.653 ns
+     - -1.059 ns
+     - -0.002 ns
+   * - TNS
+     - -255.2 ns
+     - -35.9 ns
+     - -0.003 ns
+   * - Failing endpoints
+     - 125
+     - 97
+     - 2
+
+Synthesis gives 116,678 cells, 3,225 more than before, since the white unit's per-pixel and
+per-colour copies and their trees no longer share logic. Without repair the worst path was the
+demura unit's host grant (``step`` to ``sram_write``, -1.059 ns, 48 pins across the banks), then
+the lanes' 9-row trees and adders (-0.94 ns). Setup repair after placement closed both with sizing
+and buffering. The two paths still short by 2 ps end in a chroma lane::
+
+   -0.002 ns clk_core  u_white/g_pixel[1].u_pixel/s6_white[8]$_DFF_P_/Q
+                       -> u_white/g_pixel[1].u_pixel/g_chroma[2].u_lane/s7_colour[10]$_DFF_P_/D
+
+Hold at ff_n40C_1v95 is +0.045 ns on the clk_rx input registers, before the clock tree.

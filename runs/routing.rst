@@ -1,0 +1,57 @@
+First global routing
+====================
+
+Global routing of the clocked design from commit 2db9bcc (``make grt``) did not converge. Two
+probes on the same database, each stopped after three congestion iterations with
+``-allow_congestion``, give the overflow by layer. The first uses the flow's layer adjustments, the
+second about half of them::
+
+   Layer    Resource  Demand   Usage   Overflow      Resource  Demand   Usage   Overflow
+   met1     354994    286402   80.68%  28807         503709    351749   69.83%  18219
+   met2     428447    293673   68.54%  21757         535813    316334   59.04%  11867
+   met3     462171    303622   65.69%  12098         466502    251751   53.97%   5375
+   met4     291052    109370   37.58%   4408         291052     79642   27.36%   1688
+   Total   1536664    993067   64.62%  67070        1797076    999476   55.62%  37149
+
+   adjustments 0.45 0.35 0.10 0.10                  adjustments 0.25 0.20 0.05 0.05
+
+The flow's first run, with the first settings and up to 50 iterations, was still removing overflow
+at iteration 29 when it was stopped. With the halved settings, ten iterations left 31,140 tracks
+(met1 15,206, met2 10,750, met3 4,007, met4 1,177), and the flow now goes on from there with the
+congestion, so that detailed routing, the GDS and sign-off give the layout's figures.
+
+Cause
+-----
+
+The SRAM's abstract blocks met1 to met4 over 97 to 100% of its area, and signals may use only met1 to
+met4, so each macro is a wall. Of the first 20,000 overflowing cells in the report, 17,070 have no
+capacity at all, that is, they lie over a macro. The map of overflow in 60 um bins (h horizontal, v
+vertical, upper case above 60 tracks) shows it over all nine macros and in the horizontal channels
+between them, while both 389 um column channels are clean::
+
+   y um
+   1740 ..xhhhhhhxhh......HHHHXXXHhhhh......hxvvvhhhhhxx.
+   1380 ...vvXxxHHHh......HHHHHXXXxhhh......hhxvvvvv.....
+   1200 vvvvvxXXXXHH......HHHXVVVXXhhh......hhxvvv.vvvvv.
+    840 vVxxvvvvvvhh......hxvvvVVvvXXhvv......vvvv.vvvvv.
+    660 .....hhhhhhh......hhhhhh.hhhHh......hhhh.........
+    480 Vvvvvvvvvxhh....v.hhvvvvvvvvhh......hhxxhvxxxvvv.
+    180 vvvvvvvvvvvvvvvvvvvvvxxxxxvvvx.....hxhhxxxxxvvvv.
+      0 ...........h......hhhhhhhhhh......hhhhhhhhhhhh....
+        x: 0 to 2,887 um; macro columns at 31 to 714, 1,102 to 1,785 and 2,175 to 2,858 um
+
+The placer spreads logic through the south band, the aging and upper channels and the column
+channels alike. Logic in a horizontal channel that connects to logic above or below a macro row has
+to detour through a column channel, and the 115 um upper channel and the 191 um aging channel carry
+every east-west route between the column channels. The design is three times the planned size, so
+the channels that the plan sized for 38,000 cells carry three times the wire (9.19 m in total).
+
+What follows
+------------
+
+A layout from this global route cannot be clean, and its detailed routing is a first pass for the
+figures only. The floorplan has to change before routing: fewer walls between the logic regions, for example the macros along
+the west, north and east edges around one open core, with channels sized from each face's pin count,
+and fewer cells, starting with the full adders whose inputs are tied to 0 (see ``mutants.rst``).
+Lower layer adjustments alone halved the overflow but left 37,149 tracks over, mostly on met1 and
+met2 while met4 stayed at 27%.
