@@ -63,8 +63,8 @@ Plan review
      - rx_hold toggles during scan shift and, through the rx reset synchronizer's clear, corrupts the
        bits shifted through the rx domain.
      - The clear is rst_n and (not rx_hold or test_mode).
-     - Scan shift simulation through every chain with an alternating pattern (not yet run, since
-       the chains are stitched in the next stage of the flow).
+     - ``make check-scan``: shift simulation of the placed netlist through all eight chains, with an
+       alternating pattern of 3,998 cycles; passes on commit 2db9bcc.
    * - L2
      - serious
      - Lock loss with the FIFO partly full: the write side resets, the read side keeps its pointer
@@ -127,7 +127,8 @@ Plan review
      - A divider clocked as a balanced leaf gives clk_cfg about 5.4 ns of insertion.
      - Divider clocked from the clk_core trunk; the clk_cfg port fed from a leaf balanced with the
        AXI4-Lite port registers.
-     - Clock tree stage (not yet run): own insertion and skew script, sign-off port budgets.
+     - ``make check-clocks`` on the clock trees of commit 2db9bcc: clk_cfg takes 5.185 ns from
+       clk_core's pin at ss, so the limit of 4.0 ns is still missed (runs/clock_tree.rst).
 
 Second review
 -------------

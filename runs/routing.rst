@@ -49,6 +49,11 @@ the channels that the plan sized for 38,000 cells carry three times the wire (9.
 What follows
 ------------
 
+Timing repair on the global-route parasitics was taken out of this pass: on the detoured routes it
+started from -2.827 ns over 301 endpoints (the worst in the demura lanes) and had not finished its
+first iteration after 8 minutes. Antenna repair found 1,943 violations, inserted 767 jumpers and
+5,558 diodes, and then rerouted 6,321 nets through the congestion.
+
 A layout from this global route cannot be clean, and its detailed routing is a first pass for the
 figures only. The floorplan has to change before routing: fewer walls between the logic regions, for example the macros along
 the west, north and east edges around one open core, with channels sized from each face's pin count,

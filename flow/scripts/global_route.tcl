@@ -30,18 +30,6 @@ global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $env(BUILD)/reports/congestion.rpt -verbose
 puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
 
-# Repair timing on global-route parasitics
-# The routes are longer than placement's estimate, so setup and hold are repaired again and the
-# changed nets are routed incrementally before antenna repair.
-set start [clock seconds]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $env(BUILD)/reports/congestion_repair.rpt
-puts "\[stage\] timing repair at global route in [expr {[clock seconds] - $start}] s"
-
 # Repair antennas
 # The margin of 30% leaves room for the detours that detailed routing adds.
 set start [clock seconds]
