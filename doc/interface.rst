@@ -281,7 +281,8 @@ Memory banks
      - Demura offsets, even and odd grid rows
      - As banks 5 and 6, signed bytes
 
-The memories have no reset, so you must write every word that a frame uses before the frame. Words
+The memories have no reset, so you must write every word that a frame uses before the frame. A read
+of a word that has not been written since power-up returns an undefined value. Words
 that no frame uses (above 509 or 278) can be written and read like the others. The columns and the
 zone gain of a frame's first line are fetched ahead of the frame, and a host access to any memory bank
 between frames makes the block fetch them again once the access has completed, so every write made
@@ -359,6 +360,9 @@ Raise stby_req to enter standby. The block stops accepting AXI4-Lite transaction
 in progress, lets the pipeline and the stress updates drain, completes the internal action of any
 transaction already accepted, and then raises stby_ack. stby_ack rises at most 64 clk_core cycles
 after stby_req reaches the block, even when clk_rx or clk_tx are stopped or the master is idle. A
+transaction whose valid signals are high within 4 clk_core cycles after stby_req rises may still be
+accepted, and then completes before stby_ack rises. Otherwise it is accepted after stby_req falls.
+Either way it completes once, with its correct response. A
 handshake that is still open at that point (a response not yet taken) stays open across standby. Once
 stby_ack is high, clk_core and clk_cfg can be stopped. Restart the clocks before you lower stby_req.
 stby_ack then falls, and output resumes with the first frame that starts once the lock has been seen

@@ -362,8 +362,9 @@ input FIFO overflows, and the frame is abandoned. When clk_tx runs again, the cl
 remains of complete frames, skips what is left of the abandoned frame, and the next frame follows from
 tx_sof.
 
-Standby uses stby_req and stby_ack. A request, synchronized into clk_core, first lowers the AXI4-Lite
-ready outputs, then sets rx_hold, forces the lock filter to lost, lets the pipeline and the stress
+Standby uses stby_req and stby_ack. A request, synchronized into clk_core, first stops the slave from
+raising its ready outputs (a ready already raised completes its handshake, and a four-cycle wait lets
+that transaction reach the bridge), then sets rx_hold, forces the lock filter to lost, lets the pipeline and the stress
 writes drain, and completes the internal memory action of any transaction already accepted. An open
 handshake stays open across standby, which is safe because the master runs on the forwarded clk_cfg
 and stops with it. Then stby_ack rises, at most 64 clk_core cycles after the request. Entry waits only

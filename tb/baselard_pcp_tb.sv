@@ -1658,6 +1658,9 @@ module baselard_pcp_tb;
       end
     join
 
+    // Write the SRAM word read below, since the memories have no reset
+    host_write(pcp_model_pkg::sram_address(pcp_model_pkg::BANK_OFFSET_ODD, 300), 32'h6D2B_91C4);
+
     for (int n = 0; n < 4; n++) begin
       bit [15:0] address = n % 2 == 0 ? pcp_model_pkg::ADDR_PEAK_BUDGET : pcp_model_pkg::sram_address(pcp_model_pkg::BANK_OFFSET_ODD, 300);
       bit [31:0] expected;

@@ -27,7 +27,7 @@ commit d816a97: later RTL changes need a reason from a report, a review or a fai
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make bench` | met; the survivor is provably equivalent |
 | Coverage | 90% of lines and branches | 99.0% lines, 98.6% branches | `make bench` | met |
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 116,669 cells, 108,702 logic cells | synthesis | size check passes; three times the plan, open |
-| Starting utilization | 45% | 44.7% | `make check-floorplan` | met |
+| Starting utilization | 45% | 44.9% at the floorplan | `make check-floorplan` | met |
 | Outline | near 1.6:1, long side south | 2,887.4 x 1,806.1 um (5.21 mm2) | floorplan | met |
 | Scan | eight chains within 10% | 8 x 1,587 flops, 0.0% spread, 3 lockup latches | `make check-floorplan` | met |
 | Setup at ss_100C_1v60 | 0 ns | -0.002 ns placed, -0.027 ns after the clock tree | flow, placement parasitics | open until routed |
