@@ -52,7 +52,10 @@ What follows
 Timing repair on the global-route parasitics was taken out of this pass: on the detoured routes it
 started from -2.827 ns over 301 endpoints (the worst in the demura lanes) and had not finished its
 first iteration after 8 minutes. Antenna repair found 1,943 violations, inserted 767 jumpers and
-5,558 diodes, and then rerouted 6,321 nets through the congestion.
+5,558 diodes, and then began to reroute 6,321 nets through the congestion. That incremental reroute
+had not finished after 30 minutes and was stopped, so detailed routing has not been run, and there
+is no routed database, GDS or full sign-off run yet. The flow's scripts for those stages stand as
+run up to this point.
 
 A layout from this global route cannot be clean, and its detailed routing is a first pass for the
 figures only. The floorplan has to change before routing: fewer walls between the logic regions, for example the macros along

@@ -9,13 +9,15 @@ SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 ![Placed design](runs/placed.png)
 
 The block is **not signed off**. It is placed with its scan chains and clock trees, but global
-routing overflows over the SRAMs on this floorplan, so it has no routed layout, GDS or full sign-off
-run yet. The table below gives what has been measured and what is still open.
+routing overflows over the SRAMs and in the channels between them on this floorplan, so it has no
+routed layout, GDS or full sign-off run yet, and the floorplan is the next work. The table below
+gives what has been measured and what is still open.
 
 ## Targets and results
 
-Flow figures come from one run of commit 2db9bcc (`make route`, stopped in global routing), bench
-figures from the `signoff` bench runs named in `design.json` on the same RTL. RTL is frozen at
+Flow figures come from one run of commit 2db9bcc through the clock trees, and global routing
+figures from commit 48509eb on that database (`runs/routing.rst`). Bench figures come from the
+`signoff` bench runs named in `design.json` on commit 6f8ae0e. RTL is frozen at
 commit d816a97: later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Where | State |
@@ -34,9 +36,11 @@ commit d816a97: later RTL changes need a reason from a report, a review or a fai
 | Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.053 ns after the clock tree | flow, placement parasitics | open until routed |
 | Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | clk_core 4.425 ns, clk_cfg 5.185 ns, clk_rx 1.784 ns, clk_tx 1.596 ns | `make check-clocks` at ss | missed on clk_core and clk_cfg |
 | Clock skew | 0.6 ns per domain | clk_core 1.082 ns, clk_cfg 0.673 ns, clk_rx 0.091 ns, clk_tx 0.097 ns | `make check-clocks` at ss | missed on clk_core and clk_cfg |
-| Routing | met1 to met4, no overflow | 67,070 overflow after 3 iterations | global route | open: floorplan |
+| Routing | met1 to met4, no overflow | 31,140 tracks of overflow after 10 iterations | global route | open: floorplan |
 | Static IR drop | 3% per rail at 8 mW per SRAM | not measured | not routed | open |
 | DRC, LVS, antennas | none | not run | not routed | open |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 on each, from three random starts and all ones | `signoff --only gatesim -D stage=4_cts` | met before routing |
+| Equivalence | final netlist equal to synthesis and to the RTL | both pass (8 of 39,064 RTL points on random runs) | `signoff --only equiv,rtl -D stage=4_cts` | met before routing |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` | met |
 | Crossings, structure | every crossing listed and clean | pass on the placed database | `signoff --only crossings,structure -D stage=3_place` | met before routing |
 
