@@ -46,6 +46,14 @@ to detour through a column channel, and the 115 um upper channel and the 191 um 
 every east-west route between the column channels. The design is three times the planned size, so
 the channels that the plan sized for 38,000 cells carry three times the wire (9.19 m in total).
 
+Counting the nets named at each overflowing cell by their unit, the demura unit leads by far
+(22,477 mentions), then white extraction (8,627), the output FIFO (6,810), regamma (6,177), stress
+accumulation (5,484), degamma (5,393) and compensation (4,784). The demura unit's overflow lies over
+the whole west column and the whole north row: its five banks stand in the west column, the centre
+of the north row and the east of the north row, so its lanes sit between them and their wires cross
+both. The output FIFO's overflow lies over the east macro of row 0 and in the south band beneath it,
+where its 2,624 storage flops do not fit in the 219 um band.
+
 What follows
 ------------
 
@@ -57,9 +65,9 @@ had not finished after 30 minutes and was stopped, so detailed routing has not b
 is no routed database, GDS or full sign-off run yet. The flow's scripts for those stages stand as
 run up to this point.
 
-A layout from this global route cannot be clean, and its detailed routing is a first pass for the
-figures only. The floorplan has to change before routing: fewer walls between the logic regions, for example the macros along
-the west, north and east edges around one open core, with channels sized from each face's pin count,
-and fewer cells, starting with the full adders whose inputs are tied to 0 (see ``mutants.rst``).
 Lower layer adjustments alone halved the overflow but left 37,149 tracks over, mostly on met1 and
-met2 while met4 stayed at 27%.
+met2 while met4 stayed at 27%, so no routing setting will close it. The floorplan has to change
+before routing: the five demura and aging-gain banks grouped on one side with the demura lanes
+between them, room for the output FIFO beside its pins, and channels sized from each macro face's
+pin count and the measured overflow. Fewer cells help too, starting with the full adders whose
+inputs are tied to 0 (see ``mutants.rst``).
