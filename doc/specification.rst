@@ -412,7 +412,7 @@ With the macros and their 10 um halos the core comes to 5.25 mm2, laid out at 1.
 goes to the two column channels, and the extra height to the south band, the aging channel and the upper
 channel in the proportions 116 : 100 : 60 of the first outline. Each macro row is then moved by a few
 microns so that its top edge lies about 0.8 um above a multiple of 6.9 um, where SRAM rows route well in
-this kit. The check measures 44.9% (1,114,893 of 2,483,237 um2) on the current netlist.
+this kit. The check measures 44.9% (1,101,282 of 2,452,530 um2) on the netlist of commit d816a97.
 
 Power grid
 ^^^^^^^^^^
