@@ -406,9 +406,10 @@ keep logic out of the channel mouths.
 Utilization here is the standard-cell area, taps included, over the core area less the macros and their
 halos, as measured by the project's floorplan check. The target at the floorplan is 45%, and the
 floorplan script derives the outline from it, so a later change of the RTL moves the outline with it.
-The script sums the synthesized cells, each flop with the area of the scan flop that replaces it (1.07
-mm2), and divides by 45% less the taps' share of the rows (1.6%), which gives 2.48 mm2 of free core.
-With the macros and their 10 um halos the core comes to 5.25 mm2, laid out at 1.6:1. The extra width
+The script sums the synthesized cells, each flop with the area of the scan flop that replaces it (1.06
+mm2 on the netlist of commit d816a97), and divides by 45% less the taps' share of the rows (1.6%),
+which gives 2.45 mm2 of free core. With the macros and their 10 um halos the core comes to 5.21 mm2
+(2,887.4 x 1,806.1 um), laid out at 1.6:1. The extra width
 goes to the two column channels, and the extra height to the south band, the aging channel and the upper
 channel in the proportions 116 : 100 : 60 of the first outline. Each macro row is then moved by a few
 microns so that its top edge lies about 0.8 um above a multiple of 6.9 um, where SRAM rows route well in
