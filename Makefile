@@ -7,7 +7,7 @@ PROJECT_ROOT := $(abspath .)
 BUILD := $(PROJECT_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
-NUM_CORES := 6
+NUM_CORES := 7
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 

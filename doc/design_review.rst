@@ -175,3 +175,59 @@ Second review
      - The shift-mode constraints leave scan_en free and apply no functional false path, so capture
        paths across the domains are timed and repaired for hold.
      - Shift-mode timing in sign-off (not yet run on a routed design).
+
+Floorplan review
+----------------
+
+The floorplan was changed after the first global routing overflowed (runs/routing.rst), from three
+rows and three columns of SRAMs to the north stack in the specification. The new floorplan was
+reviewed the same way, from the requirements and the specification's Floorplan section only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - Four stress lanes share three column gaps and two 30 um edge channels. A stress bank needs
+       91 nets to its lane. If lanes 3 and 4 both use gap 3, about 198 nets meet about 133 vertical
+       tracks after the router's layer adjustments. If lane 4 uses the east edge channel, 99 nets
+       meet about 80 tracks.
+     - None in the floorplan. The router spreads the nets over gap 3 and the east edge channel, and
+       global routing must end without overflow before detailed routing.
+     - Global routing of commit 6b1d6d2 (``make grt``): no overflow after at most 15 iterations.
+   * - F2
+     - serious
+     - 45% utilization as the plan defines it counts 0.41 mm2 of soft-blocked channels as free, so
+       the logic stands at about 55% density in the band.
+     - None. Utilization keeps the plan's definition and the 45% target. The floorplan check
+       reports each region's density, and routing decides whether the band is too dense.
+     - Floorplan check (band 58.8% after placement) and global routing without overflow.
+   * - F3
+     - minor
+     - The stress banks' dout1 reaches lanes in the band over about 1.1 mm, about 0.55 ns of the
+       5.7 ns half cycle at ss by estimate, 0.25 ns more than from the lower row.
+     - None. The half-cycle read is timed with the rest; the SRAM's typical view makes the figure an
+       estimate.
+     - Sign-off timing at ss_100C_1v60 with extracted parasitics.
+   * - F4
+     - minor
+     - The specification said that mirroring about x turned port 1's address to the aging channel.
+       It stays on the east face, and port 0's address and controls on the west face.
+     - Text corrected.
+     - Floorplan check: face of csb0, csb1, din0 and dout1 on each SRAM.
+   * - F5
+     - minor
+     - The output FIFO's place is not given, though its 85 pins span the east third of the edge.
+     - None. The placer puts the FIFO by its pins, in the band, which has no macro on its east side.
+     - Placement picture of the run.
+   * - F6
+     - minor
+     - The parts of the width add up to 2,942.4 um, not the stated 2,942.6 um.
+     - Text corrected: the script rounds the width up to whole sites.
+     - Floorplan log.

@@ -374,11 +374,14 @@ Floorplan
 ---------
 
 The macros take 9 x 683.1 x 416.54 um = 2.56 mm2 and the logic, after scan and with taps, 1.11 mm2
-(118,896 cells at synthesis). The nine macros stand in three columns and three rows pushed to the
-north, so that the south edge stays free for the pins. In the kit's orientation port 0 has its data and mask pins on the south face and its address
-and controls on the west face, and port 1 has dout1 on the north face and its address and csb1 on the
-east face. Every macro face with a pin therefore faces a channel, and no macro is flush with a core
-edge.
+(118,896 cells at synthesis). In the kit's orientation port 0 has its data and mask pins on the south
+face and its address and controls on the west face, and port 1 has dout1 on the north face and its
+address and csb1 on the east face. Every macro face with a pin faces a channel, and no macro is flush
+with a core edge.
+
+Eight banks stand in two rows of four along the north edge, and the aging-gain bank stands under the
+west end of the lower row. All logic sits in one band along the south edge, which holds the pins, so
+that no macro row divides the logic.
 
 .. list-table::
    :header-rows: 1
@@ -388,32 +391,40 @@ edge.
      - Parts from west to east, or south to north (um)
      - Total (um)
    * - x
-     - 30 edge, 683.1 macro, 393 channel, 683.1 macro, 393 channel, 683.1 macro, 30.4 edge
-     - 2,895.7
+     - 5.5 margin, 30 edge channel, then four times 683.1 macro with 50 column gaps between them,
+       30 edge channel, 5.5 margin
+     - 2,953.7
    * - y
-     - 225.9 south band, 416.54 row 1, 190.7 aging channel, 416.54 row 2, 114.5 channel, 416.54 row 3,
-       30.8 edge
-     - 1,811.5
+     - 5.4 margin, 813.6 band, 416.54 lower row, 80.3 aging channel, 416.54 upper row, 41.1 north
+       channel, 5.4 margin
+     - 1,778.9
 
-The four stress banks form the 2 x 2 group of the centre and east columns in rows 1 and 2. Each faces
-its north face (dout1) into the aging channel between those rows (row 2 mirrored about x), so the
-half-cycle read, the capture flops and the saturating adders sit together there. The demura banks and
-the aging-gain bank take the west column and the north row, each turned so that port 0's south and
-west faces open onto the wide channels. The south band holds only the pin-facing logic: the port
-registers, both FIFOs, the AXI4-Lite slave, the lock filter and the standby control. Soft blockages
-keep logic out of the channel mouths.
+The upper row holds the four stress banks, mirrored about x, so that dout1 faces the aging channel
+and port 0's data and mask face the north channel. Port 1's address and csb1 stay on the east face
+and port 0's address and controls on the west face, each in a column gap or an edge channel. The lower row holds the four demura banks with
+port 0 facing the band, in the order gain even, gain odd, offset even, offset odd from west to east.
+The west one is mirrored about y, so that its pins open onto the 60 um channel above the aging-gain
+bank nearer that channel's east end. The aging-gain bank faces port 0 onto the band, 343 um above the
+south edge, so the input pins and the input FIFO keep the corner below it.
+
+Soft blockages keep the global placer out of the column gaps, the edge channels, the aging channel,
+the channel above the aging-gain bank and the north channel, so that these carry only the macros' nets
+and the buffers that repair puts on them. The stress lanes therefore stand in the band under the
+column gaps, and the stress banks' nets reach them through the gaps. A first layout of three rows
+and three columns with logic in every channel overflowed global routing by 31,140 tracks, and an
+early version of this one with logic in the aging channel overflowed where that logic's wires crossed
+the lower row (see the runs' routing records).
 
 Utilization here is the standard-cell area, taps included, over the core area less the macros and their
 halos, as measured by the project's floorplan check. The target at the floorplan is 45%, and the
 floorplan script derives the outline from it, so a later change of the RTL moves the outline with it.
 The script sums the synthesized cells, each flop with the area of the scan flop that replaces it (1.06
 mm2 on the netlist of commit d816a97), and divides by 45% less the taps' share of the rows (1.6%),
-which gives 2.45 mm2 of free core. With the macros and their 10 um halos the core comes to 5.21 mm2
-(2,887.4 x 1,806.1 um), laid out at 1.6:1. The extra width
-goes to the two column channels, and the extra height to the south band, the aging channel and the upper
-channel in the proportions 116 : 100 : 60 of the first outline. Each macro row is then moved by a few
-microns so that its top edge lies about 0.8 um above a multiple of 6.9 um, where SRAM rows route well in
-this kit. The check measures 44.9% (1,101,282 of 2,452,530 um2) on the netlist of commit d816a97.
+which gives 2.45 mm2 of free core. With the macros and their 10 um halos the core comes to 5.21 mm2.
+The column gaps fix the width at 2,942.6 um, rounded up to whole sites, and the core area the height at 1,768.0 um, an aspect of
+1.66. Each macro row is then moved by a few microns so that its top edge lies about 0.8 um above a
+multiple of 6.9 um, where SRAM rows route well in this kit. The die adds a margin of 5.52 um in x and
+5.44 um in y round the core, so that the rails of the edge rows stay inside it.
 
 Power grid
 ^^^^^^^^^^

@@ -36,18 +36,20 @@ set edge_channel 30.0
 set signal_layers {met1 met2 met3 met4}
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set designed_orientations {
-    u_aging_r R0 u_aging_g R0 u_aging_b MX u_aging_w MX
-    u_demura_gain_even MY u_demura_gain_odd MY u_demura_offset_even MY
+    u_aging_r MX u_aging_g MX u_aging_b MX u_aging_w MX
+    u_demura_gain_even MY u_demura_gain_odd R0 u_demura_offset_even R0
     u_demura_offset_odd R0 u_aging_gain R0
 }
 set designed_faces {
-    u_aging_r {dout1[0] N} u_aging_g {dout1[0] N} u_aging_b {dout1[0] S} u_aging_w {dout1[0] S}
+    u_aging_r {dout1[0] S din0[0] N} u_aging_g {dout1[0] S din0[0] N}
+    u_aging_b {dout1[0] S din0[0] N} u_aging_w {dout1[0] S din0[0] N}
     u_demura_gain_even {csb0 E din0[0] S csb1 W}
-    u_demura_gain_odd {csb0 E din0[0] S csb1 W}
-    u_demura_offset_even {csb0 E din0[0] S csb1 W}
+    u_demura_gain_odd {csb0 W din0[0] S csb1 E}
+    u_demura_offset_even {csb0 W din0[0] S csb1 E}
     u_demura_offset_odd {csb0 W din0[0] S csb1 E}
     u_aging_gain {csb0 W din0[0] S csb1 E}
 }
+set designed_channels 8
 
 puts "checking $floorplan_path and $placed_path"
 set floorplan [open_block $floorplan_path]
@@ -155,7 +157,7 @@ foreach blockage [$placed getBlockages] {
         incr soft
     }
 }
-result channel_mouths [expr {$soft == 4}] "$soft soft blockages over the channel mouths"
+result channels [expr {$soft == $designed_channels}] "$soft soft blockages over the routing channels, designed $designed_channels"
 
 # Check the pin side and order
 set pin_table [open $pin_order_path]
@@ -224,21 +226,17 @@ set sram_width [um [[[lindex $macros 0] getMaster] getWidth]]
 set sram_height [um [[[lindex $macros 0] getMaster] getHeight]]
 set x_edges [lsort -real -unique [lmap macro $macros {um [[$macro getBBox] xMin]}]]
 set y_edges [lsort -real -unique [lmap macro $macros {um [[$macro getBBox] yMin]}]]
-lassign $x_edges west_x centre_x east_x
-lassign $y_edges row1_y row2_y row3_y
+lassign $y_edges island_y lower_y upper_y
+set core_x_min [um [$core xMin]]
+set core_y_min [um [$core yMin]]
 set core_x_max [um [$core xMax]]
 set core_y_max [um [$core yMax]]
-set macro_x_max [expr {$east_x + $sram_width}]
-set macro_y_max [expr {$row3_y + $sram_height}]
+set island_x_max [expr {[lindex $x_edges 0] + $sram_width}]
 set regions [list \
-    "south band"    [list [list 0 0 $core_x_max $row1_y]] \
-    "west channel"  [list [list [expr {$west_x + $sram_width}] $row1_y $centre_x $core_y_max]] \
-    "east channel"  [list [list [expr {$centre_x + $sram_width}] $row1_y $east_x $core_y_max]] \
-    "aging channel" [list [list $centre_x [expr {$row1_y + $sram_height}] $macro_x_max $row2_y]] \
-    "upper channel" [list [list $centre_x [expr {$row2_y + $sram_height}] $macro_x_max $row3_y]] \
-    "edge channels" [list [list 0 $row1_y $west_x $core_y_max] \
-                         [list $macro_x_max $row1_y $core_x_max $core_y_max] \
-                         [list $west_x $macro_y_max $macro_x_max $core_y_max]]]
+    "band"          [list [list $core_x_min $core_y_min $core_x_max $island_y] \
+                         [list $island_x_max $island_y $core_x_max $lower_y]] \
+    "aging channel" [list [list $core_x_min [expr {$lower_y + $sram_height}] $core_x_max $upper_y]] \
+    "north channel" [list [list $core_x_min [expr {$upper_y + $sram_height}] $core_x_max $core_y_max]]]
 foreach {region boxes} $regions {
     set row_area 0.0
     set cell_area 0.0

@@ -45,23 +45,32 @@ set macro_width [ord::dbu_to_microns [$sram_master getWidth]]
 set macro_height [ord::dbu_to_microns [$sram_master getHeight]]
 set halo 10
 set utilization 0.45
-set aspect_ratio 1.6
 set free_area [expr {$cell_area / ($utilization - $tap_share)}]
 set macro_area [expr {9 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
-set core_width [expr {sqrt(($free_area + $macro_area) * $aspect_ratio)}]
-set core_height [expr {($free_area + $macro_area) / $core_width}]
 
-# Share the free width between the two column channels
+# Lay out the macro stack along the north edge
+# Eight banks stand in two rows of four at the north edge: the stress banks above, the demura banks
+# below, with the aging channel between the rows and a channel along the north edge. The aging-gain
+# bank stands under the west end of the lower row. The logic below the stack is one band along the
+# pin edge. The column gaps carry the upper row's nets past the lower row, so the width is set from
+# the gaps and the height from the core area.
 set edge_channel 30
-set column_channel [expr {round(($core_width - 2 * $edge_channel - 3 * $macro_width) / 2)}]
-set die_width [expr {2 * $edge_channel + 3 * $macro_width + 2 * $column_channel}]
+set column_gap 50
+set north_channel 40
+set aging_channel 80
+set island_gap 60
+set core_area [expr {$free_area + $macro_area}]
+set core_width [expr {4 * $macro_width + 3 * $column_gap + 2 * $edge_channel}]
+set core_height [expr {$core_area / $core_width}]
 
-# Share the free height as the first outline did
-# The south band, the aging channel and the upper channel keep the proportions 116 : 100 : 60.
-set free_height [expr {$core_height - 3 * $macro_height - $edge_channel}]
-set south_band [expr {$free_height * 116 / 276}]
-set aging_channel [expr {$free_height * 100 / 276}]
-set upper_channel [expr {$free_height * 60 / 276}]
+# Keep the core inside the die
+# The rails on the core's edge rows reach 0.24 um past the core, so the die adds a margin.
+set core_margin_x 5.52
+set core_margin_y 5.44
+set site_width 0.46
+set row_height 2.72
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
 
 # Put each macro row's top edge 0.8 um above a multiple of 6.9 um
 # Rows of SRAMs with their top edges there routed clean in this kit, and others overflowed. The row
@@ -69,43 +78,43 @@ set upper_channel [expr {$free_height * 60 / 276}]
 proc snap_row {y height} {
     return [expr {6.9 * round(($y + $height - 0.8) / 6.9) + 0.8 - $height - 0.34}]
 }
-set row_y [list [snap_row $south_band $macro_height]]
-lappend row_y [snap_row [expr {[lindex $row_y 0] + $macro_height + $aging_channel}] $macro_height]
-lappend row_y [snap_row [expr {[lindex $row_y 1] + $macro_height + $upper_channel}] $macro_height]
-set die_height [expr {[lindex $row_y 2] + $macro_height + $edge_channel}]
-
-# Round the outline up to whole sites and rows
-set site_width 0.46
-set row_height 2.72
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-puts "\[stage\] outline [format "%.2f x %.2f" $die_width $die_height] um, aspect [format %.2f [expr {$die_width / $die_height}]], column channels $column_channel um"
-puts "\[stage\] south band [format %.1f [lindex $row_y 0]] um, aging channel [format %.1f [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}]] um, upper channel [format %.1f [expr {[lindex $row_y 2] - [lindex $row_y 1] - $macro_height}]] um"
+set upper_y [snap_row [expr {$core_margin_y + $core_height - $north_channel - $macro_height}] $macro_height]
+set lower_y [snap_row [expr {$upper_y - $aging_channel - $macro_height}] $macro_height]
+set island_y [snap_row [expr {$lower_y - $island_gap - $macro_height}] $macro_height]
+set core_height [expr {$upper_y + $macro_height + $north_channel - $core_margin_y}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts "\[stage\] outline [format "%.2f x %.2f" $die_width $die_height] um, aspect [format %.2f [expr {$die_width / $die_height}]], column gaps $column_gap um"
+puts "\[stage\] band [format %.1f [expr {$lower_y - $core_margin_y}]] um, aging channel [format %.1f [expr {$upper_y - $lower_y - $macro_height}]] um, north channel [format %.1f [expr {$core_margin_y + $core_height - $upper_y - $macro_height}]] um"
 
 # Create the core and its tracks
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site unithd
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+    -core_area "$core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]" \
+    -site unithd
 source $env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
-# Set the macro columns
-set column_x [list \
-    $edge_channel \
-    [expr {$edge_channel + $macro_width + $column_channel}] \
-    [expr {$edge_channel + 2 * ($macro_width + $column_channel)}]]
+# Set the macro columns and rows
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [expr {$core_margin_x + $edge_channel + $column * ($macro_width + $column_gap)}]
+}
+set row_y [list $island_y $lower_y $upper_y]
 
 # Place the SRAMs
-# Rows 1 and 2 of the centre and east columns hold the aging banks, with dout1 facing the aging
-# channel between them (row 2 mirrored about x). The west column is mirrored about y and the north
-# row kept upright, so that port 0's south and west faces open onto the wide channels.
+# The stress banks are mirrored about x, so that dout1 and port 1's address face the aging channel
+# and port 0 the north channel, and both reach the stress lanes in the band through the column
+# gaps. The demura banks face port 0 onto the band. The west one is mirrored about y, so that its
+# pins open onto the channel above the aging-gain bank nearer that channel's east end.
 set sram_places {
-    u_aging_r            1 0 R0
-    u_aging_g            2 0 R0
-    u_aging_b            1 1 MX
-    u_aging_w            2 1 MX
-    u_demura_gain_even   0 0 MY
-    u_demura_gain_odd    0 1 MY
-    u_demura_offset_even 0 2 MY
-    u_demura_offset_odd  1 2 R0
-    u_aging_gain         2 2 R0
+    u_aging_gain         0 0 R0
+    u_demura_gain_even   0 1 MY
+    u_demura_gain_odd    1 1 R0
+    u_demura_offset_even 2 1 R0
+    u_demura_offset_odd  3 1 R0
+    u_aging_r            0 2 MX
+    u_aging_g            1 2 MX
+    u_aging_b            2 2 MX
+    u_aging_w            3 2 MX
 }
 foreach {wrapper column row orient} $sram_places {
     set inst [find_sram $wrapper]
@@ -121,21 +130,30 @@ foreach {wrapper column row orient} $sram_places {
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Keep logic out of the channel mouths
-# The placer fills the crossings of the vertical channels with the aging and upper channels, and
-# routing then overflows there, so soft blockages keep the global placer out of them.
-set mouths {}
-foreach column {1 2} {
-    set x_min [expr {[lindex $column_x $column] - $column_channel}]
-    set x_max [lindex $column_x $column]
-    lappend mouths [list $x_min [expr {[lindex $row_y 0] + $macro_height}] $x_max [lindex $row_y 1]]
-    lappend mouths [list $x_min [expr {[lindex $row_y 1] + $macro_height}] $x_max [lindex $row_y 2]]
+# Keep logic out of the channels in the stack
+# The column gaps, the edge channels, the aging channel, the channel above the aging-gain bank and
+# the north channel carry the macros' nets, so soft blockages keep the global placer out of them.
+# Logic in the aging channel drew wires straight across the lower row, which overflowed there.
+set stack_bottom [lindex $row_y 1]
+set stack_top [expr {[lindex $row_y 2] + $macro_height}]
+set island_top [expr {[lindex $row_y 0] + $macro_height}]
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
+set channels {}
+for {set column 0} {$column < 3} {incr column} {
+    set x_min [expr {[lindex $column_x $column] + $macro_width}]
+    lappend channels [list $x_min $stack_bottom [expr {$x_min + $column_gap}] $stack_top]
 }
-foreach mouth $mouths {
-    lassign [lmap value $mouth {ord::microns_to_dbu $value}] x_min y_min x_max y_max
+lappend channels [list $core_margin_x [lindex $row_y 0] [lindex $column_x 0] $stack_top]
+lappend channels [list [expr {[lindex $column_x 3] + $macro_width}] $stack_bottom $core_right $stack_top]
+lappend channels [list $core_margin_x [expr {$stack_bottom + $macro_height}] $core_right [lindex $row_y 2]]
+lappend channels [list [lindex $column_x 0] $island_top [expr {[lindex $column_x 0] + $macro_width}] $stack_bottom]
+lappend channels [list $core_margin_x $stack_top $core_right $core_top]
+foreach channel $channels {
+    lassign [lmap value $channel {ord::microns_to_dbu $value}] x_min y_min x_max y_max
     set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
     $blockage setSoft
-    puts "\[stage\] soft blockage [lmap value $mouth {format %.2f $value}]"
+    puts "\[stage\] soft blockage [lmap value $channel {format %.2f $value}]"
 }
 
 # Place the pins on the south edge
@@ -156,7 +174,7 @@ close $pin_table
 
 set group_gap 8
 set slots [expr {[llength $pins] + $group_gap * ([llength $groups] - 1)}]
-set pin_pitch [expr {($die_width - 2 * $edge_channel) / $slots}]
+set pin_pitch [expr {($die_width - 2 * ($core_margin_x + $edge_channel)) / $slots}]
 set track_pitch 0.46
 set track_offset 0.23
 set slot 0
@@ -167,7 +185,7 @@ foreach entry $pins {
         incr slot $group_gap
         set previous_group $group
     }
-    set x [expr {$edge_channel + ($slot + 0.5) * $pin_pitch}]
+    set x [expr {$core_margin_x + $edge_channel + ($slot + 0.5) * $pin_pitch}]
     set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
     place_pin -pin_name $pin -layer met2 -location [list $x 1.0] -pin_size {0.28 2.0} -placed_status
     incr slot

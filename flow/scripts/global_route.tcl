@@ -12,21 +12,17 @@ file mkdir $env(BUILD)/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Leave room on the lower layers
-# Pin access crowds met1 and met2, so the router plans with part of them held back. The first
-# settings (0.45, 0.35, 0.10, 0.10) left 67,070 tracks of overflow after three iterations, and
-# these 37,149, since the SRAMs wall off met1 to met4 and the channels carry more wire than the
-# plan allowed for.
+# Pin access crowds met1 and met2, so the router plans with part of them held back.
 set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
 # Route globally
-# The floorplan does not yet route without overflow, so this pass keeps the congestion and goes
-# on, so that detailed routing, the GDS and sign-off give every figure of the layout. The overflow
-# stands in the log and in reports/congestion.rpt.
+# Any overflow left after the congestion iterations stands in the log and in
+# reports/congestion.rpt, and the stage goes on so that the layout's figures are measured.
 set start [clock seconds]
-global_route -congestion_iterations 10 -allow_congestion \
+global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $env(BUILD)/reports/congestion.rpt -verbose
 puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
 

@@ -9,9 +9,9 @@ file mkdir $env(BUILD)/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Route in detail
+# The router stops after 20 iterations, so that a run that does not converge still ends, and any
+# violations left stand in reports/route_drc.rpt.
 set start [clock seconds]
-# The global route still overflows, so the router stops after 20 iterations and the violations
-# left stand in reports/route_drc.rpt.
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 20 \
     -output_drc $env(BUILD)/reports/route_drc.rpt -save_guide_updates -verbose 1
 puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s"
