@@ -32,12 +32,13 @@ REPORT_INPUTS := flow/scripts/report.tcl $(SETUP_INPUTS)
 CTS_INPUTS := flow/scripts/cts.tcl $(SETUP_INPUTS)
 GRT_INPUTS := flow/scripts/global_route.tcl $(SETUP_INPUTS)
 ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
+ECO_INPUTS := flow/scripts/eco.tcl $(SETUP_INPUTS)
 GDS_INPUTS := flow/scripts/gds.py
 VIEWS_INPUTS := flow/scripts/views.tcl constraints/baselard_pcp_func.sdc constraints/baselard_pcp_shift.sdc flow/pin_order.csv
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow \
-	cts grt route gds views check-scan check-clocks check-reset checks signoff
+	cts grt route eco gds views check-scan check-clocks check-reset checks signoff
 
 all: report check-floorplan
 
@@ -125,27 +126,32 @@ route: grt
 	$(call stage,route,$(BUILD)/stamps/grt,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,\
 	  $(OPENROAD) flow/scripts/route.tcl)
 
-gds: route
-	$(call stage,gds,$(BUILD)/stamps/route,$(GDS_INPUTS),$(BUILD)/6_final.gds,\
-	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/6_final.def \
+# Timing ECO on the routed design
+eco: route
+	$(call stage,eco,$(BUILD)/stamps/route,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
+	  $(OPENROAD) flow/scripts/eco.tcl)
+
+gds: eco
+	$(call stage,gds,$(BUILD)/stamps/eco,$(GDS_INPUTS),$(BUILD)/7_eco.gds,\
+	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/7_eco.def \
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
 	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
-	    -rd out_file=$(BUILD)/6_final.gds -r flow/scripts/gds.py)
+	    -rd out_file=$(BUILD)/7_eco.gds -r flow/scripts/gds.py)
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-views: route
-	$(call stage,views,$(BUILD)/stamps/route,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
+views: eco
+	$(call stage,views,$(BUILD)/stamps/eco,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
 	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
 
 check-scan: place
 	scripts/scan_check
 
-check-clocks: cts
-	$(OPENROAD) scripts/clock_check.tcl
+check-clocks: views
+	CLOCK_CHECK_DB=$(BUILD)/7_eco.odb CLOCK_CHECK_SPEF=$(BUILD)/views/baselard_pcp.spef $(OPENROAD) scripts/clock_check.tcl
 
 check-reset: synth
 	scripts/reset_check

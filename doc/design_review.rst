@@ -200,7 +200,7 @@ reviewed the same way, from the requirements and the specification's Floorplan s
        meet about 80 tracks.
      - None in the floorplan. The router spreads the nets over gap 3 and the east edge channel, and
        global routing must end without overflow before detailed routing.
-     - Global routing of commit 6b1d6d2 (``make grt``): no overflow after at most 15 iterations.
+     - Global routing of commit ab3a959 (``make grt``): no overflow after at most 15 iterations.
    * - F2
      - serious
      - 45% utilization as the plan defines it counts 0.41 mm2 of soft-blocked channels as free, so

@@ -43,6 +43,35 @@ Attempts
      - 5.185 / 0.673
      - -0.027 / +0.053
 
+On the north-stack floorplan of commit ab3a959 the flow's tree gives the figures below. Two more
+settings were tried on that placement and are worse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Tree at ss_100C_1v60, commit ab3a959
+     - clk_core insertion / skew (ns)
+     - clk_cfg insertion / skew (ns)
+     - Setup / hold after repair (ns)
+   * - The flow's tree (clusters of 30 sinks within 100 um)
+     - 4.819 / 1.247
+     - 5.349 / 0.209
+     - -0.011 / +0.051
+   * - Clusters of 50 sinks within 200 um
+     - 5.086 / 1.590
+     - 5.320 / 0.152
+     - -0.164 / +0.051
+   * - Clusters of 30 within 100 um, buffers every 300 um
+     - 5.297 / 1.237
+     - 6.103 / 0.188
+     - -0.043 / -0.487
+
+On the new floorplan the registers lie 3.5 to 4.8 ns from the pin at ss (255 registers below 3.75
+ns, 3,710 between 4.0 and 4.25 ns). The latest are the stress write registers that legalization put
+in the north channel beside the stress banks' port 0, about 1.9 mm from the clk_core pin. A register
+next to the pin still has eight clkbuf_16 stages ahead of it, 3.35 ns in all.
+
 clk_rx and clk_tx met both limits in every attempt (1.8 ns and 1.6 ns of insertion, under 0.17 ns
 of skew). The last row is the flow's tree.
 

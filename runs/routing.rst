@@ -71,3 +71,27 @@ before routing: the five demura and aging-gain banks grouped on one side with th
 between them, room for the output FIFO beside its pins, and channels sized from each macro face's
 pin count and the measured overflow. Fewer cells help too, starting with the full adders whose
 inputs are tied to 0 (see ``mutants.rst``).
+
+Global routing on the north stack
+=================================
+
+On the floorplan of commit ab3a959 (``floorplan.rst``) the clocked design routed globally without
+overflow in 130 s, with the same layer adjustments::
+
+   Layer    Resource  Demand   Usage   Overflow
+   Total    1836911   840428   45.75%  0
+   Total wirelength: 7915569 um, routed nets: 139068
+
+That is 7.92 m of wire against 9.19 m on the first floorplan. Antenna repair at this stage then
+found 1,588 violations, inserted 424 jumpers on 375 nets and 5,373 diodes for the 1,290 left, and
+began to reroute 6,913 nets. The reroute had not ended after 20 minutes and was stopped, as on the
+first floorplan. Antenna repair now follows detailed routing (``flow/scripts/route.tcl``), where the
+router only reroutes the nets that gained a diode.
+
+With global-route parasitics the worst setup slack at ss_100C_1v60 is -1.681 ns (TNS -53.24 ns,
+against -0.011 ns with placement parasitics after the tree), and the worst hold slack at
+ff_n40C_1v95 is -0.175 ns. The worst paths run from the regamma curve tables, on clk_cfg's gated
+clocks, to the curve evaluators on clk_core. They launch 5.46 ns after the clock edge at the pin and
+are captured 3.78 ns after it, so 1.68 ns of the period goes to the two trees' insertion difference,
+and the 11.3 ns data path has slow single-drive gates on 0.09 pF of wire. Timing is repaired after
+detailed routing by the ECO stage (``flow/scripts/eco.tcl``) on extracted parasitics.

@@ -1,14 +1,17 @@
 include = "signoff/baselard_pcp.limits.toml"
 design = "design.json"
 
-# The routed database by default; -D stage=3_place judges the placement
+# Each tool gets three times its usual time at this size
+patience = 3
+
+# The database after the timing ECO by default; -D stage=3_place judges the placement
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/$stage.gds"
 
 # Modes
 [[mode]]
@@ -94,9 +97,9 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins follow r
 # Scan chain ends
 [[crossing]]
 scheme = "other"
-from = ["u_output_fifo.rd_gray"]
+from = ["u_output_fifo.u_req_sync.q"]
 to = ["scan_out[7]"]
-reason = "the last chain ends on a clk_tx flop, and scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
+reason = "the last chain ends on a clk_tx flop, the second stage of a synchronizer, and scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
 
 # FIFO pointers and handshakes
 [[crossing]]

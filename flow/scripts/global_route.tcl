@@ -26,13 +26,6 @@ global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $env(BUILD)/reports/congestion.rpt -verbose
 puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
 
-# Repair antennas
-# The margin of 30% leaves room for the detours that detailed routing adds.
-set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-puts "\[stage\] antenna repair in [expr {[clock seconds] - $start}] s"
-
 # Report timing and congestion at global route
 estimate_parasitics -global_routing
 report_design_area
