@@ -8,8 +8,10 @@ BUILD := $(PROJECT_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES := 7
+ROUTE_CORES := 14
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit
 
 export PROJECT_ROOT BUILD PDK_ROOT FLOW_HOME NUM_CORES
 
@@ -124,34 +126,36 @@ grt: cts
 
 route: grt
 	$(call stage,route,$(BUILD)/stamps/grt,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,\
-	  $(OPENROAD) flow/scripts/route.tcl)
+	  $(OPENROAD_ROUTE) flow/scripts/route.tcl)
 
-# Timing ECO on the routed design
-eco: route
-	$(call stage,eco,$(BUILD)/stamps/route,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
-	  $(OPENROAD) flow/scripts/eco.tcl)
-
-gds: eco
-	$(call stage,gds,$(BUILD)/stamps/eco,$(GDS_INPUTS),$(BUILD)/7_eco.gds,\
-	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/7_eco.def \
+# GDS of the routed design
+gds: route
+	$(call stage,gds,$(BUILD)/stamps/route,$(GDS_INPUTS),$(BUILD)/6_final.gds,\
+	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/6_final.def \
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
 	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
-	    -rd out_file=$(BUILD)/7_eco.gds -r flow/scripts/gds.py)
+	    -rd out_file=$(BUILD)/6_final.gds -r flow/scripts/gds.py)
+
+# Timing ECO on the routed design
+# It needs a route without violations, and writes 7_eco.odb and 7_eco.def.
+eco: route
+	$(call stage,eco,$(BUILD)/stamps/route,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
+	  $(OPENROAD_ROUTE) flow/scripts/eco.tcl)
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-views: eco
-	$(call stage,views,$(BUILD)/stamps/eco,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
+views: route
+	$(call stage,views,$(BUILD)/stamps/route,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
 	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
 
 check-scan: place
 	scripts/scan_check
 
 check-clocks: views
-	CLOCK_CHECK_DB=$(BUILD)/7_eco.odb CLOCK_CHECK_SPEF=$(BUILD)/views/baselard_pcp.spef $(OPENROAD) scripts/clock_check.tcl
+	CLOCK_CHECK_DB=$(BUILD)/6_final.odb CLOCK_CHECK_SPEF=$(BUILD)/views/baselard_pcp.spef $(OPENROAD) scripts/clock_check.tcl
 
 check-reset: synth
 	scripts/reset_check

@@ -4,9 +4,9 @@ design = "design.json"
 # Each tool gets three times its usual time at this size
 patience = 3
 
-# The database after the timing ECO by default; -D stage=3_place judges the placement
+# The routed database by default; -D stage=7_eco judges the timing ECO, -D stage=3_place the placement
 [vars]
-stage = "7_eco"
+stage = "6_final"
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -9,25 +9,38 @@ file mkdir $env(BUILD)/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Route in detail
-# The router stops after 20 iterations, so that a run that does not converge still ends, and any
+# At 7 threads each router iteration took about 20 minutes on this design, and the violations
+# fell from 118,248 to 74,859 in three iterations, so the router stops after six and the
 # violations left stand in reports/route_drc.rpt.
-set route_args [list -droute_end_iter 20 \
+set route_args [list -droute_end_iter 6 \
     -output_drc $env(BUILD)/reports/route_drc.rpt -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_args
 puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s"
 
+# Count the router's violations
+proc route_violations {path} {
+    set report [open $path]
+    set count [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $count
+}
+set violations [route_violations $env(BUILD)/reports/route_drc.rpt]
+puts "\[stage\] $violations routing violations left"
+
 # Repair antennas on the routed wires
 # Diodes inserted at global routing made the router reroute about 6,900 nets, which had not ended
 # after 20 minutes, so diodes go in after detailed routing, where only the changed nets reroute.
-# The margin of 10% covers the extraction's spread against sign-off's check.
+# With violations left, each reroute would rework them all, so antenna repair waits for a clean
+# route. The margin of 10% covers the extraction's spread against sign-off's check.
 set rounds 0
-while {$rounds < 3 && [check_antennas -report_file $env(BUILD)/reports/antenna_$rounds.rpt] > 0} {
+while {$violations == 0 && $rounds < 3 && [check_antennas -report_file $env(BUILD)/reports/antenna_$rounds.rpt] > 0} {
     set start [clock seconds]
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
     detailed_route {*}$route_args
+    set violations [route_violations $env(BUILD)/reports/route_drc.rpt]
     incr rounds
-    puts "\[stage\] antenna repair round $rounds in [expr {[clock seconds] - $start}] s"
+    puts "\[stage\] antenna repair round $rounds in [expr {[clock seconds] - $start}] s, $violations routing violations"
 }
 check_antennas -report_file $env(BUILD)/reports/antenna.rpt
 
