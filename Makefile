@@ -34,13 +34,14 @@ REPORT_INPUTS := flow/scripts/report.tcl $(SETUP_INPUTS)
 CTS_INPUTS := flow/scripts/cts.tcl $(SETUP_INPUTS)
 GRT_INPUTS := flow/scripts/global_route.tcl $(SETUP_INPUTS)
 ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
+REPAIR_INPUTS := flow/scripts/repair_route.tcl $(SETUP_INPUTS)
 ECO_INPUTS := flow/scripts/eco.tcl $(SETUP_INPUTS)
 GDS_INPUTS := flow/scripts/gds.py
 VIEWS_INPUTS := flow/scripts/views.tcl constraints/baselard_pcp_func.sdc constraints/baselard_pcp_shift.sdc flow/pin_order.csv
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow \
-	cts grt route eco gds views check-scan check-clocks check-reset checks signoff
+	cts grt route repair eco gds views check-scan check-clocks check-reset checks signoff
 
 all: report check-floorplan
 
@@ -128,34 +129,39 @@ route: grt
 	$(call stage,route,$(BUILD)/stamps/grt,$(ROUTE_INPUTS),$(BUILD)/6_final.odb,\
 	  $(OPENROAD_ROUTE) flow/scripts/route.tcl)
 
+# Routing repair from the first pass
+repair: route
+	$(call stage,repair,$(BUILD)/stamps/route,$(REPAIR_INPUTS),$(BUILD)/6_2_route.odb,\
+	  $(OPENROAD_ROUTE) flow/scripts/repair_route.tcl)
+
 # GDS of the routed design
-gds: route
-	$(call stage,gds,$(BUILD)/stamps/route,$(GDS_INPUTS),$(BUILD)/6_final.gds,\
-	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/6_final.def \
+gds: repair
+	$(call stage,gds,$(BUILD)/stamps/repair,$(GDS_INPUTS),$(BUILD)/6_2_route.gds,\
+	  klayout -zz -rd design=baselard_pcp -rd def_file=$(BUILD)/6_2_route.def \
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)" \
 	    -rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM).gds" \
-	    -rd out_file=$(BUILD)/6_final.gds -r flow/scripts/gds.py)
+	    -rd out_file=$(BUILD)/6_2_route.gds -r flow/scripts/gds.py)
 
 # Timing ECO on the routed design
 # It needs a route without violations, and writes 7_eco.odb and 7_eco.def.
-eco: route
-	$(call stage,eco,$(BUILD)/stamps/route,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
+eco: repair
+	$(call stage,eco,$(BUILD)/stamps/repair,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
 	  $(OPENROAD_ROUTE) flow/scripts/eco.tcl)
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own.
 VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-views: route
-	$(call stage,views,$(BUILD)/stamps/route,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
+views: repair
+	$(call stage,views,$(BUILD)/stamps/repair,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
 	  for corner in $(VIEW_CORNERS); do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
 
 check-scan: place
 	scripts/scan_check
 
 check-clocks: views
-	CLOCK_CHECK_DB=$(BUILD)/6_final.odb CLOCK_CHECK_SPEF=$(BUILD)/views/baselard_pcp.spef $(OPENROAD) scripts/clock_check.tcl
+	CLOCK_CHECK_DB=$(BUILD)/6_2_route.odb CLOCK_CHECK_SPEF=$(BUILD)/views/baselard_pcp.spef $(OPENROAD) scripts/clock_check.tcl
 
 check-reset: synth
 	scripts/reset_check

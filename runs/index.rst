@@ -118,6 +118,61 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 116,678 before repair
      - 3.83 (with macros)
+   * - ab3a959
+     - global placement and three global-routing iterations, north stack, logic in the aging channel
+       (probe)
+     - not timed
+     - not timed
+     - not timed
+     - 14,530
+     - not routed
+     - 116,678 before repair
+     - 5.25 (die)
+   * - ab3a959
+     - the same probe, aging channel under a soft blockage, 50 um column gaps
+     - not timed
+     - not timed
+     - not timed
+     - 919
+     - not routed
+     - 116,678 before repair
+     - 5.25 (die)
+   * - ab3a959
+     - placement with scan stitching and setup repair
+     - +0.012
+     - 0.000
+     - +0.051
+     - not routed
+     - not routed
+     - 127,962 with repair
+     - 3.77 (with macros)
+   * - ab3a959
+     - clock trees and timing repair
+     - -0.011
+     - not summed
+     - +0.051
+     - not routed
+     - not routed
+     - 127,962 with repair
+     - 3.80 (with macros)
+   * - 2975e26
+     - global route, 50 iterations at most
+     - -1.681
+     - -53.24
+     - -0.175
+     - 0
+     - not routed
+     - 127,962 with repair
+     - 3.80 (with macros)
+   * - 2975e26
+     - detailed route on 7 threads, stopped in its fourth iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 74,859 after three iterations
+     - 127,962 with repair
+     - 3.80 (with macros)
 
 Records
 -------
@@ -126,5 +181,6 @@ Records
 * ``placement.rst``: the outline derived from the synthesized netlist and the first placement.
 * ``timing.rst``: the first timing fixes in the RTL after placement.
 * ``clock_tree.rst``: six clock tree attempts against the insertion and skew limits.
-* ``routing.rst``: the first global routing, which overflows over the SRAMs.
+* ``routing.rst``: the first global routing, which overflows over the SRAMs, and routing on the north stack.
+* ``floorplan.rst``: the probes that chose the north macro stack.
 * ``mutants.rst``: the surviving mutant and the full adders whose inputs are tied to 0.

@@ -95,3 +95,23 @@ clocks, to the curve evaluators on clk_core. They launch 5.46 ns after the clock
 are captured 3.78 ns after it, so 1.68 ns of the period goes to the two trees' insertion difference,
 and the 11.3 ns data path has slow single-drive gates on 0.09 pF of wire. Timing is repaired after
 detailed routing by the ECO stage (``flow/scripts/eco.tcl``) on extracted parasitics.
+
+Detailed routing
+----------------
+
+The first detailed route ran on 7 threads. After three iterations, about 20 minutes each, it still
+had 74,859 violations, mostly met1 shorts and spacing (63,394 shorts and 16,682 spacing markers on
+met1 after the first iteration), and it was stopped. The flow's global route uses met1 for 57% of
+its adjusted resource and met4 for 16%, so the cell rows carry most of the horizontal wire. Raising
+met1's adjustment to 0.50 to push that wire to met3 left 393 tracks of overflow after 50 global
+iterations, with 16% more wire and a worst setup slack of -5.427 ns, so it was not kept.
+
+On 14 threads the same route gave the same counts per iteration, about 11 minutes each at first::
+
+   iteration   0        1       2       3       4      5      6
+   violations  118,248  78,521  74,859  20,740  5,500  1,924  875
+
+The stage stops after that pass (``-droute_end_iter 6``, 56 minutes), with 503 met1 shorts, 285
+met1 spacing markers and 87 on met2, and writes ``6_final``. The repair stage then goes on routing
+from those wires (``flow/scripts/repair_route.tcl``). Check_antennas found 1,264 pin violations
+on the first pass, and antenna repair runs only once the route is clean.

@@ -6,7 +6,7 @@ patience = 3
 
 # The routed database by default; -D stage=7_eco judges the timing ECO, -D stage=3_place the placement
 [vars]
-stage = "6_final"
+stage = "6_2_route"
 
 [files]
 synth = "build/flow/1_synth.v"

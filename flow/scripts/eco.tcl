@@ -1,7 +1,7 @@
 # Baselard-PCP timing ECO
 
 set ::clock_tree_built 1
-set input_db 6_final.odb
+set input_db 6_2_route.odb
 source $env(PROJECT_ROOT)/flow/scripts/setup.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

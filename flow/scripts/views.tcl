@@ -8,7 +8,7 @@ set views $env(BUILD)/views
 file mkdir $views
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
 read_liberty $env(SRAM_LIB)
-read_db $env(BUILD)/6_final.odb
+read_db $env(BUILD)/6_2_route.odb
 set ::clock_tree_built 1
 read_sdc $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc
 puts "\[stage\] views for $corner"

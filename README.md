@@ -8,17 +8,19 @@ SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
 ![Placed design](runs/placed.png)
 
-The block is **not signed off**. It is placed with its scan chains and clock trees, but global
-routing overflows over the SRAMs and in the channels between them on this floorplan, so it has no
-routed layout, GDS or full sign-off run yet, and the floorplan is the next work. The table below
-gives what has been measured and what is still open.
+The block is **not signed off**. It is placed, clocked and routed on a floorplan that stacks the
+SRAMs along the north edge, and global routing ends without overflow, but detailed routing stops
+after six iterations with ROUTE_VIOLATIONS violations left, so the GDS is not clean and the timing
+ECO and antenna repair, which need a clean route, were not run. The table below gives what has
+been measured and what is still open.
 
 ## Targets and results
 
-Flow figures come from one run of commit 2db9bcc through the clock trees, and global routing
-figures from commit 48509eb on that database (`runs/routing.rst`). Bench figures come from the
-`signoff` bench runs named in `design.json` on commit 6f8ae0e. RTL is frozen at
-commit d816a97: later RTL changes need a reason from a report, a review or a failing test.
+Flow figures come from one run of commit 36868e3 (`make gds`), placement and clock tree figures
+from commit ab3a959 on the same inputs, and sign-off figures from one `signoff run` on that
+layout (SIGNOFF_RUN). Bench figures come from the `signoff` bench runs named in `design.json` on
+commit 2975e26. RTL is frozen at commit d816a97: later RTL changes need a reason from a report, a
+review or a failing test.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -29,20 +31,20 @@ commit d816a97: later RTL changes need a reason from a report, a review or a fai
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | `make bench` | met; the survivor is provably equivalent |
 | Coverage | 90% of lines and branches | 99.0% lines, 98.6% branches | `make bench` | met |
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 116,669 cells, 108,702 logic cells | synthesis | size check passes; three times the plan, open |
-| Starting utilization | 45% | 44.9% at the floorplan | `make check-floorplan` | met |
-| Outline | near 1.6:1, long side south | 2,887.4 x 1,806.1 um (5.21 mm2) | floorplan | met |
+| Starting utilization | 45% | 45.1% at the floorplan | `make check-floorplan` | met |
+| Outline | near 1.6:1, long side south | 2,953.7 x 1,778.9 um (5.25 mm2), 1.66:1 | floorplan | met |
 | Scan | eight chains within 10% | 8 x 1,587 flops, 0.0% spread, 3 lockup latches | `make check-floorplan` | met |
-| Setup at ss_100C_1v60 | 0 ns | -0.002 ns placed, -0.027 ns after the clock tree | flow, placement parasitics | open until routed |
-| Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | +0.053 ns after the clock tree | flow, placement parasitics | open until routed |
-| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | clk_core 4.425 ns, clk_cfg 5.185 ns, clk_rx 1.784 ns, clk_tx 1.596 ns | `make check-clocks` at ss | missed on clk_core and clk_cfg |
-| Clock skew | 0.6 ns per domain | clk_core 1.082 ns, clk_cfg 0.673 ns, clk_rx 0.091 ns, clk_tx 0.097 ns | `make check-clocks` at ss | missed on clk_core and clk_cfg |
-| Routing | met1 to met4, no overflow | 31,140 tracks of overflow after 10 iterations | global route | open: floorplan |
-| Static IR drop | 3% per rail at 8 mW per SRAM | not measured | not routed | open |
-| DRC, LVS, antennas | none | not run | not routed | open |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 on each, from three random starts and all ones | `signoff --only gatesim -D stage=4_cts` | met before routing |
-| Equivalence | final netlist equal to synthesis and to the RTL | both pass (8 of 39,064 RTL points on random runs) | `signoff --only equiv,rtl -D stage=4_cts` | met before routing |
+| Setup at ss_100C_1v60 | 0 ns | SETUP_FIGURE | SETUP_WHERE | missed |
+| Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | HOLD_FIGURE | HOLD_WHERE | HOLD_STATE |
+| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | clk_core 4.819 ns, clk_cfg 5.349 ns, clk_rx 1.849 ns, clk_tx 1.408 ns | `make check-clocks` at ss, after the tree | missed on clk_core and clk_cfg |
+| Clock skew | 0.6 ns per domain | clk_core 1.247 ns, clk_cfg 0.209 ns, clk_rx 0.170 ns, clk_tx 0.067 ns | `make check-clocks` at ss, after the tree | missed on clk_core |
+| Routing | met1 to met4, no overflow, no violation | no overflow; ROUTE_VIOLATIONS detailed-routing violations after six iterations | `make route` | missed |
+| Static IR drop | 3% per rail at 8 mW per SRAM | IR_FIGURE | sign-off | IR_STATE |
+| DRC, LVS, antennas | none | DECKS_FIGURE | sign-off | missed |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 on each, from three random starts and all ones | sign-off `gatesim` | met |
+| Equivalence | final netlist equal to synthesis and to the RTL | both pass (8 of 39,064 RTL points on random runs) | sign-off `equiv`, `rtl` | met |
+| Crossings, structure | every crossing listed and clean | pass | sign-off `crossings`, `structure` | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` | met |
-| Crossings, structure | every crossing listed and clean | pass on the placed database | `signoff --only crossings,structure -D stage=3_place` | met before routing |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
@@ -57,6 +59,7 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make place` | floorplan, scan replacement, power grid, placement with scan stitching and setup repair |
 | `make report` | timing at ss_100C_1v60 and ff_n40C_1v95 after placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock trees, global routing, detailed routing, GDS |
+| `make eco` | timing repair on extracted parasitics and rerouting of the changed nets, on a clean route |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and pin order from the routed design |
 | `make check-floorplan` | utilization, keep-outs, orientations, pins, layers and scan chain balance |
 | `make check-scan`, `make check-clocks`, `make check-reset` | scan shift simulation, skew and insertion, four-state reset simulation |
