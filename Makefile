@@ -41,7 +41,7 @@ VIEWS_INPUTS := flow/scripts/views.tcl constraints/baselard_pcp_func.sdc constra
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow \
-	cts grt route repair eco gds views check-scan check-clocks check-reset checks signoff
+	cts grt route repair eco gds routed-picture views check-scan check-clocks check-reset checks signoff
 
 all: report check-floorplan
 
@@ -115,6 +115,10 @@ PICTURE_LEFS := $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef,$(PLATFORM_LEF)/sky130_fd_s
 picture: report
 	klayout -zz -rd def_path=$(BUILD)/3_place.def -rd lef_paths=$(PICTURE_LEFS) \
 	  -rd out_path=runs/placed.png -r scripts/layout_picture.py
+
+routed-picture: repair
+	klayout -zz -rd def_path=$(BUILD)/6_2_route.def -rd lef_paths=$(PICTURE_LEFS) \
+	  -rd out_path=runs/routed.png -r scripts/layout_picture.py
 
 # Clock trees, routing and GDS
 cts: place

@@ -173,6 +173,24 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 74,859 after three iterations
      - 127,962 with repair
      - 3.80 (with macros)
+   * - 36868e3
+     - detailed route on 14 threads, seven iterations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 875
+     - 127,962 with repair
+     - 3.80 (with macros)
+   * - 6237658
+     - routing repair from the first pass, then sign-off on ``6_2_route``
+     - -2.143 (sign-off)
+     - -98.65 (sign-off)
+     - -0.182 at ff, -0.966 at ss (sign-off)
+     - 0
+     - 0 router, 0 sign-off DRC
+     - 127,962 with repair
+     - 3.80 (with macros)
 
 Records
 -------
@@ -184,3 +202,4 @@ Records
 * ``routing.rst``: the first global routing, which overflows over the SRAMs, and routing on the north stack.
 * ``floorplan.rst``: the probes that chose the north macro stack.
 * ``mutants.rst``: the surviving mutant and the full adders whose inputs are tied to 0.
+* ``signoff.rst``: the first full sign-off run, on the routed layout.

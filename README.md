@@ -6,21 +6,21 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-![Placed design](runs/placed.png)
-
 The block is **not signed off**. It is placed, clocked and routed on a floorplan that stacks the
-SRAMs along the north edge, and global routing ends without overflow, but detailed routing stops
-after six iterations with ROUTE_VIOLATIONS violations left, so the GDS is not clean and the timing
-ECO and antenna repair, which need a clean route, were not run. The table below gives what has
-been measured and what is still open.
+SRAMs along the north edge. The routed layout is free of router violations and passes DRC and LVS,
+but setup misses by 2.143 ns at ss, hold and removal miss in the shift mode, clock insertion and
+skew miss their limits, slew limits fail on 10,636 pins, and 1,034 nets break the antenna rule. A
+timing and antenna ECO on the routed layout is the next work. The table below gives what has been
+measured and what is still open.
+
+![Routed design](runs/routed.png)
 
 ## Targets and results
 
-Flow figures come from one run of commit 36868e3 (`make gds`), placement and clock tree figures
-from commit ab3a959 on the same inputs, and sign-off figures from one `signoff run` on that
-layout (SIGNOFF_RUN). Bench figures come from the `signoff` bench runs named in `design.json` on
-commit 2975e26. RTL is frozen at commit d816a97: later RTL changes need a reason from a report, a
-review or a failing test.
+Flow figures come from one run of commit 6237658 (`make gds`, database `6_2_route`), and sign-off
+figures from one `signoff run` on that layout (`runs/signoff.rst`). Bench figures come from the
+`signoff` bench runs named in `design.json` on the same commit. RTL is frozen at commit d816a97:
+later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -33,15 +33,18 @@ review or a failing test.
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 116,669 cells, 108,702 logic cells | synthesis | size check passes; three times the plan, open |
 | Starting utilization | 45% | 45.1% at the floorplan | `make check-floorplan` | met |
 | Outline | near 1.6:1, long side south | 2,953.7 x 1,778.9 um (5.25 mm2), 1.66:1 | floorplan | met |
-| Scan | eight chains within 10% | 8 x 1,587 flops, 0.0% spread, 3 lockup latches | `make check-floorplan` | met |
-| Setup at ss_100C_1v60 | 0 ns | SETUP_FIGURE | SETUP_WHERE | missed |
-| Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | HOLD_FIGURE | HOLD_WHERE | HOLD_STATE |
-| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | clk_core 4.819 ns, clk_cfg 5.349 ns, clk_rx 1.849 ns, clk_tx 1.408 ns | `make check-clocks` at ss, after the tree | missed on clk_core and clk_cfg |
-| Clock skew | 0.6 ns per domain | clk_core 1.247 ns, clk_cfg 0.209 ns, clk_rx 0.170 ns, clk_tx 0.067 ns | `make check-clocks` at ss, after the tree | missed on clk_core |
-| Routing | met1 to met4, no overflow, no violation | no overflow; ROUTE_VIOLATIONS detailed-routing violations after six iterations | `make route` | missed |
-| Static IR drop | 3% per rail at 8 mW per SRAM | IR_FIGURE | sign-off | IR_STATE |
-| DRC, LVS, antennas | none | DECKS_FIGURE | sign-off | missed |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 on each, from three random starts and all ones | sign-off `gatesim` | met |
+| Scan | eight chains within 10% | 8 x 1,587 flops, 0.0% spread, 3 lockup latches; shift simulation passes through every chain | `make check-floorplan`, `make check-scan` | met |
+| Setup at ss_100C_1v60 | 0 ns | -2.143 ns, 198 of 30,357 endpoints | sign-off `slack`, extracted | missed |
+| Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | -0.182 ns on 2 scan inputs (-0.966 ns at ss on 7) | sign-off `slack`, extracted | missed |
+| Recovery and removal | met on every asynchronous reset pin | met in func at every corner; removal -0.657 ns in shift at ss on 2 pins (rst_n into the clk_cfg reset synchronizer) | sign-off `slack` | missed in shift |
+| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | clk_core 5.112 ns, clk_cfg 5.655 ns, clk_rx 1.792 ns, clk_tx 1.468 ns | `make check-clocks` at ss, routed | missed on clk_core and clk_cfg |
+| Clock skew | 0.6 ns per domain | clk_core 1.484 ns, clk_cfg 0.374 ns, clk_rx 0.179 ns, clk_tx 0.076 ns at ss; clk_core 0.663 ns at ff | `make check-clocks`, routed | missed on clk_core |
+| Routing | met1 to met4, no overflow, no violation | no overflow, no router violation | `make repair`, sign-off `routing` | met |
+| Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS at 186.9 mW, fed at the 65 met5 pin shapes of each | sign-off `ir`, `power` | met, estimate |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs` | met |
+| DRC | none | clean (SRAMs as black boxes, density not checked) | sign-off `drc` | met |
+| Antennas | none | 1,034 nets, 1,265 pins | sign-off `antenna`, `check_antennas` | missed |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass, from three random starts and all ones | sign-off `gatesim` | met |
 | Equivalence | final netlist equal to synthesis and to the RTL | both pass (8 of 39,064 RTL points on random runs) | sign-off `equiv`, `rtl` | met |
 | Crossings, structure | every crossing listed and clean | pass | sign-off `crossings`, `structure` | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` | met |
