@@ -113,5 +113,9 @@ On 14 threads the same route gave the same counts per iteration, about 11 minute
 
 The stage stops after that pass (``-droute_end_iter 6``, 56 minutes), with 503 met1 shorts, 285
 met1 spacing markers and 87 on met2, and writes ``6_final``. The repair stage then goes on routing
-from those wires (``flow/scripts/repair_route.tcl``). Check_antennas found 1,264 pin violations
-on the first pass, and antenna repair runs only once the route is clean.
+from those wires (``flow/scripts/repair_route.tcl``) and reached no violations after 14 more
+iterations (875, 575, 298, ... 9, 8, 2, 0) in 747 s, which sign-off's routing check confirms.
+Check_antennas found 1,264 pin violations on the first pass and 1,034 nets on the repaired route.
+Antenna repair inside the repair stage inserted 3,590 diodes, and the reroute that followed began
+with 55,004 violations, because legalizing the diodes moved the cells round them. It was stopped,
+and the stage now only checks antennas.

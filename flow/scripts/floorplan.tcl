@@ -101,9 +101,9 @@ for {set column 0} {$column < 4} {incr column} {
 set row_y [list $island_y $lower_y $upper_y]
 
 # Place the SRAMs
-# The stress banks are mirrored about x, so that dout1 and port 1's address face the aging channel
-# and port 0 the north channel, and both reach the stress lanes in the band through the column
-# gaps. The demura banks face port 0 onto the band. The west one is mirrored about y, so that its
+# The stress banks are mirrored about x, so that dout1 faces the aging channel and port 0's data
+# the north channel, while both ports' addresses stay on the east and west faces in the gaps, and
+# all of them reach the stress lanes in the band through the column gaps. The demura banks face port 0 onto the band. The west one is mirrored about y, so that its
 # pins open onto the channel above the aging-gain bank nearer that channel's east end.
 set sram_places {
     u_aging_gain         0 0 R0
