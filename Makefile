@@ -35,7 +35,9 @@ CTS_INPUTS := flow/scripts/cts.tcl $(SETUP_INPUTS)
 GRT_INPUTS := flow/scripts/global_route.tcl $(SETUP_INPUTS)
 ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
 REPAIR_INPUTS := flow/scripts/repair_route.tcl $(SETUP_INPUTS)
-ECO_INPUTS := flow/scripts/eco.tcl $(SETUP_INPUTS)
+ECO_INPUTS := flow/scripts/eco_load.tcl flow/scripts/eco_record.tcl flow/scripts/eco_repair.tcl \
+	flow/scripts/eco_route.tcl flow/scripts/spef_drop_nets.py signoff/baselard_pcp.toml \
+	constraints/baselard_pcp_func.sdc constraints/baselard_pcp_func_scan.sdc constraints/baselard_pcp_shift.sdc
 GDS_INPUTS := flow/scripts/gds.py
 VIEWS_INPUTS := flow/scripts/views.tcl constraints/baselard_pcp_func.sdc constraints/baselard_pcp_shift.sdc flow/pin_order.csv
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -148,10 +150,16 @@ gds: repair
 	    -rd out_file=$(BUILD)/6_2_route.gds -r flow/scripts/gds.py)
 
 # Timing ECO on the routed design
-# It needs a route without violations, and writes 7_eco.odb and 7_eco.def.
+# Sign-off extracts the routed layout first, and each repair step reads its parasitics. The steps
+# are sessions of their own (flow/scripts/eco_repair.tcl), and the last one routes what changed.
+# It writes 7_eco.odb and 7_eco.def. It is not yet part of the sign-off chain: its one trial run
+# ended with 4 routing violations, 177 antenna nets and a failed placement check (runs/eco.rst).
 eco: repair
 	$(call stage,eco,$(BUILD)/stamps/repair,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
-	  $(OPENROAD_ROUTE) flow/scripts/eco.tcl)
+	  echo "[stage] sign-off extraction of 6_2_route" && \
+	  signoff run signoff/baselard_pcp.toml --only parasitics -D stage=6_2_route -j $(NUM_CORES) --out $(BUILD)/eco/signoff && \
+	  for step in func_ss func_ff shift; do ECO_STEP=$$step $(OPENROAD) flow/scripts/eco_repair.tcl || exit 1; done && \
+	  ROUTE_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) flow/scripts/eco_route.tcl)
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own.

@@ -192,6 +192,16 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 127,962 with repair
      - 3.80 (with macros)
 
+   * - ce86593
+     - ``make signoff`` from a clean checkout, 150.5 minutes
+     - -2.143 (sign-off)
+     - -98.65 (sign-off)
+     - -0.182 at ff, -0.966 at ss (sign-off)
+     - 0
+     - 0 router, 0 sign-off DRC
+     - 127,962 with repair
+     - 3.80 (with macros)
+
 Records
 -------
 
@@ -202,4 +212,5 @@ Records
 * ``routing.rst``: the first global routing, which overflows over the SRAMs, and routing on the north stack.
 * ``floorplan.rst``: the probes that chose the north macro stack.
 * ``mutants.rst``: the surviving mutant and the full adders whose inputs are tied to 0.
-* ``signoff.rst``: the first full sign-off run, on the routed layout.
+* ``signoff.rst``: the first full sign-off run, on the routed layout, and ``make signoff`` from a clean checkout.
+* ``eco.rst``: the first trial of the timing ECO on the routed layout, with sign-off's parasitics.

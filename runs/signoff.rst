@@ -57,3 +57,25 @@ and 1.484 ns of skew at ss.
 Not run: the timing ECO (``make eco``), whose first try used the flow's extraction and saw no setup
 miss, so it was stopped; the views were written (``make views``) but take the flow's extraction,
 so their timing is optimistic by the same amount.
+
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` ran once on a fresh clone of commit ce86593, with an empty build folder, on this
+machine (7 threads a stage, 14 for detailed routing and its repair). It rebuilt every stage from
+synthesis to the GDS and the hand-off views, ran the project's own checks and then
+``signoff run signoff/baselard_pcp.toml``, in 150.5 minutes (detailed routing 3,562 s, its repair
+986 s, DRC 2,243 s of the sign-off run). Every flow figure repeated the earlier stage-by-stage run
+(116,678 cells after synthesis; 875 violations after the first detailed route, 0 after repair), and
+the sign-off figures were the same to the last digit::
+
+   floorplan check  PASS (45.1% at the floorplan, 49.4% after placement)
+   scan check       PASS (8 chains of 1,587 flops, alternating and flush patterns)
+   clock check      FAIL (clk_core 5.112 ns insertion, 1.484 ns skew at ss; clk_cfg 5.655 ns;
+                          clk_core 0.663 ns skew at ff)
+   reset check      PASS
+   SIGNOFF OPEN baselard_pcp (not signed off): 26 passed; open: antenna, slack, clocks,
+                electrical; not applicable: frozen, rebuilt, levels, faults
+
+Each open item is a row of ``signoff/pending`` with its figure; ``make`` exits with status 2, since
+sign-off is open and the clock check misses.

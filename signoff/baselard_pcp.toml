@@ -27,6 +27,13 @@ sdc = ["constraints/baselard_pcp_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# SRAM inputs
+# The SRAM's typical view limits the slew at its inputs to 0.04 ns, which no cell of the kit meets
+# on a wire of any length, so these pins are held to the design's 1 ns limit from the SDC.
+[[timing.macro_pin]]
+name = ["*/u_mem/addr0*", "*/u_mem/addr1*", "*/u_mem/din0*", "*/u_mem/wmask0*", "*/u_mem/csb0", "*/u_mem/csb1", "*/u_mem/web0"]
+reason = "the kit's SRAM view gives its inputs a 0.04 ns slew limit that no standard cell meets; the SDC's 1 ns limit applies there"
+
 # Standby acknowledge, sampled by the chip's clock controller on clk_core
 [[timing.port]]
 name = "stby_ack"

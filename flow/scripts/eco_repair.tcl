@@ -1,0 +1,94 @@
+# Baselard-PCP timing ECO, one step
+#
+# Each step is a session of its own, on the database that the step before wrote:
+#   func_ss   the functional mode at the slow corner: slew, capacitance, setup and hold. It starts
+#             from the routed design and records it first.
+#   func_ff   the functional mode at the fast corner: hold. It stands apart from the slow corner,
+#             since with both loaded the divided clock clk_cfg takes the slow corner's latency up
+#             to its divider at the fast corner too, and hold repair would answer misses that
+#             sign-off does not see.
+#   shift     the scan shift mode at both corners (no divided clock there): hold, where the one
+#             test clock times the paths between the former domains, the ports and the resets.
+# Every step reads sign-off's parasitics of the routed layout. New and resized cells are legalized
+# with every other cell locked, so that the routing stays valid round them; eco_route.tcl then
+# routes what changed.
+
+set eco_step $env(ECO_STEP)
+set eco_dir $env(BUILD)/eco
+file mkdir $eco_dir
+switch $eco_step {
+    func_ss {
+        set eco_mode func
+        set eco_corners {ss_100C_1v60}
+        set eco_input $env(BUILD)/6_2_route.odb
+        set eco_output $eco_dir/7_1_func_ss.odb
+        # The record of the routed design is written again before anything changes
+        file delete -force $eco_dir/routed_record.txt
+    }
+    func_ff {
+        set eco_mode func
+        set eco_corners {ff_n40C_1v95}
+        set eco_input $eco_dir/7_1_func_ss.odb
+        set eco_output $eco_dir/7_2_func_ff.odb
+    }
+    shift {
+        set eco_mode shift
+        set eco_corners {ss_100C_1v60 ff_n40C_1v95}
+        set eco_input $eco_dir/7_2_func_ff.odb
+        set eco_output $eco_dir/7_3_shift.odb
+    }
+    default {
+        error "unknown ECO step $eco_step"
+    }
+}
+source $env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
+if {$eco_step eq "func_ss"} {
+    eco_write_record $eco_dir/routed_record.txt
+}
+eco_report "before repair"
+
+# Record this session's cells
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [eco_cell_state $inst]
+}
+
+# Repair
+set start [clock seconds]
+if {"ss_100C_1v60" in $eco_corners} {
+    repair_design
+    eco_report "after design repair"
+}
+if {$eco_step eq "func_ss"} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
+    eco_report "after setup repair"
+}
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+eco_report "after hold repair"
+puts "\[stage\] repair in [expr {[clock seconds] - $start}] s"
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_state $inst] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set legal [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+# Where a resized cell finds no room between locked neighbours, the legalizer runs again with
+# every cell free, and moves only the cells that overlap; the route step reroutes any cell moved.
+if {!$legal} {
+    puts "\[stage\] legalization with the routed cells locked failed ($message), so it runs again with them free"
+    detailed_placement
+}
+check_placement -verbose
+eco_report "after legalization"
+
+write_db $eco_output
+puts "\[stage\] wrote [file tail $eco_output]"

@@ -1,0 +1,107 @@
+# Baselard-PCP timing ECO, routing
+#
+# Routes what the repair steps changed (eco_repair.tcl), repairs antennas with diodes in free
+# sites only, and fills the rows. Nets whose pins changed, or that touch a new, resized or moved
+# cell, lose their wires and are routed again, first globally and then in detail; every other
+# wire stays as routed.
+
+set eco_dir $env(BUILD)/eco
+set_thread_count $env(ROUTE_CORES)
+read_db $eco_dir/7_3_shift.odb
+set block [ord::get_db_block]
+source $env(PROJECT_ROOT)/flow/scripts/eco_record.tcl
+file mkdir $env(BUILD)/reports
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+remove_fillers
+
+# Count the router's violations
+proc route_violations {path} {
+    set report [open $path]
+    set count [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+# Take the wires off the given nets and give them to the incremental global router
+# Disconnecting and connecting one pin marks a net for the global router, which then routes it
+# again when the incremental round ends.
+proc reroute_nets {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set pins [$net getITerms]
+        if {[llength $pins]} {
+            set pin [lindex $pins 0]
+            $pin disconnect
+            $pin connect $net
+        }
+    }
+}
+
+# Route the changed nets
+lassign [eco_changes [eco_read_record $eco_dir/routed_record.txt]] changed dirty
+puts "\[stage\] [dict size $changed] new, resized or moved cells, [llength $dirty] nets to route again"
+global_route -start_incremental
+reroute_nets $dirty
+global_route -end_incremental -congestion_report_file $env(BUILD)/reports/eco_congestion.rpt
+set route_args [list -droute_end_iter 20 -output_drc $env(BUILD)/reports/eco_route_drc.rpt -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args
+puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s,\
+    [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left"
+
+# Repair antennas
+# Every cell is locked while the diodes go in, so that each diode takes a free site and nothing
+# else moves. The nets that gained a diode are routed again.
+set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_before.rpt]
+puts "\[stage\] $antennas nets break the antenna rule after rerouting"
+if {$antennas > 0} {
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [eco_net_pins $net]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set gained {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
+            lappend gained $net
+        }
+    }
+    puts "\[stage\] [llength $gained] nets gained diodes"
+    reroute_nets $gained
+    global_route -end_incremental
+    set start [clock seconds]
+    detailed_route {*}$route_args
+    puts "\[stage\] detailed route after antenna repair in [expr {[clock seconds] - $start}] s,\
+        [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left"
+}
+set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna.rpt]
+puts "\[stage\] $antennas nets break the antenna rule"
+
+# Fill the rows
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db $env(BUILD)/7_eco.odb
+write_def $env(BUILD)/7_eco.def
+puts "\[stage\] wrote 7_eco.odb and 7_eco.def"

@@ -1,0 +1,72 @@
+Timing ECO trial
+================
+
+What was run
+------------
+
+One trial of the timing ECO (``make eco``: ``flow/scripts/eco_repair.tcl`` in three steps, then
+``flow/scripts/eco_route.tcl``) on the routed layout 6_2_route of commit ce86593, with sign-off's
+own extraction of that layout (``signoff run --only parasitics -D stage=6_2_route``). The repair
+steps ran on 2 threads and the routing step on 7, beside a clean ``make signoff`` that held 7 to 14
+cores, so the times below are longer than on an idle machine. The trial's 7_eco.odb was not given
+to sign-off, and ``make signoff`` still judges 6_2_route.
+
+Each step is an OpenROAD session of its own with sign-off's parasitics, read before the SDC as
+sign-off reads them. Nets that an earlier step changed are dropped from those parasitics
+(``flow/scripts/spef_drop_nets.py``) and estimated from the placement. The functional mode is
+repaired at the slow corner and at the fast corner in separate sessions: with both corners in one
+session, the fast corner took the slow latency of clk_cfg up to its divider, and the session read
+-1.390 ns of hold at ff where sign-off reads -0.182 ns.
+
+Before the first step the session's timer was checked against sign-off on the same layout and
+corner: -2.143 ns of setup and -0.966 ns of hold at ss in the functional mode, equal to sign-off's
+figures. It matched only once the session named the tree builder's cells with plain slashes, as
+sign-off's copy of the layout does; before that, 472 pins of the regamma table clocks found no
+parasitics and setup read -1.917 ns.
+
+Repair steps
+------------
+
+Worst setup and hold slack before and after each step, from the step's own timer:
+
+- func_ss: 1,328 cells resized and 235 buffers for slew and capacitance, 96 resized and 4 buffers
+  for setup, 7 hold buffers. Setup -2.143 to +0.100 ns, hold -0.594 to +0.196 ns at ss.
+- func_ff: 17 hold buffers. Hold -0.030 to +0.100 ns at ff, setup +3.717 ns unchanged.
+- shift (ss and ff in one session): 7 resized, 1 buffer, 755 hold buffers. Hold -2.329 to
+  +0.236 ns at ss and -0.932 to +0.100 ns at ff; setup +3.840 to +1.014 ns at ss.
+
+The functional hold figure before repair (-0.594 ns) is with the new bound on the scan link from
+clk_rx to clk_cfg (the functional scan constraints, "Bound the scan link from clk_rx to clk_cfg").
+Without it, the step found -0.966 ns on that link, and hold repair left it, since the link's setup
+between the unrelated periods of clk_rx and clk_cfg gives no room for delay.
+
+Slew misses at ss fell from 10,471 to 217 and capacitance misses from 68 to 23 (the session's own
+count). The misses left are on carry chains of the regamma evaluators' carry-save trees (up to
+3.41 ns), on the din0 inputs of u_aging_b and on a few wires into the output FIFO; repair_design
+did not take them, and why is not yet known.
+
+In the shift step, the legalizer could not place a resized register between locked neighbours
+(DPL-0036), and ran again with every cell free.
+
+Routing step
+------------
+
+- 2,484 cells were new, resized or moved, and 6,141 nets lost their wires. The incremental global
+  route gave them guides; detailed routing went from 38,789 violations to 0 in 2,527 s.
+- check_antennas then found 1,001 nets over the rule. repair_antennas, with every cell locked,
+  put 3,461 diodes in free sites on 1,160 nets, and those nets were routed again. That route began
+  with 75,545 violations and ended after 20 iterations (5,869 s) with 4, and 177 nets still broke
+  the antenna rule.
+- After the fill, check_placement failed on the padding of 27 conb_1 cells, which the diodes had
+  abutted, and the step stopped before writing 7_eco.odb.
+
+What comes next
+---------------
+
+- Pad conb_1 when the diodes are placed, as when the other cells are, and keep diodes out of the
+  rows next to the tie cells.
+- Repair antennas in rounds of fewer diodes, or at the incremental global route, so that the reroute
+  does not start from 75,000 violations.
+- Find why repair_design leaves the carry chains and the u_aging_b inputs.
+- Then add the ECO to the sign-off chain (gds, views and the clock check on 7_eco) and judge it with
+  ``signoff run -D stage=7_eco``.

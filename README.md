@@ -7,18 +7,24 @@ cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
 The block is **not signed off**. It is placed, clocked and routed on a floorplan that stacks the
-SRAMs along the north edge. The routed layout is free of router violations and passes DRC and LVS,
-but setup misses by 2.143 ns at ss, hold and removal miss in the shift mode, clock insertion and
-skew miss their limits, slew limits fail on 10,636 pins, and 1,034 nets break the antenna rule. A
-timing and antenna ECO on the routed layout is the next work. The table below gives what has been
-measured and what is still open.
+SRAMs along the north edge. One `make signoff` on a clean checkout of commit ce86593 rebuilt it from
+the RTL to the GDS and ran the whole sign-off in both modes in 150.5 minutes: the routed layout is
+free of router violations and passes DRC and LVS, but setup misses by 2.143 ns at ss, hold and
+removal miss in the shift mode, clock insertion and skew miss their limits, slew limits fail on
+10,471 pins, and 1,034 nets break the antenna rule. A timing ECO that reads sign-off's parasitics
+(`make eco`) repairs the timing misses in its own timer, but its first trial did not finish its
+routing clean (`runs/eco.rst`), so it is not yet part of the sign-off chain. The table below gives
+what has been measured and what is still open.
 
 ![Routed design](runs/routed.png)
 
 ## Targets and results
 
-Flow figures come from one run of commit 6237658 (`make gds`, database `6_2_route`), and sign-off
-figures from one `signoff run` on that layout (`runs/signoff.rst`). Bench figures come from the
+Flow and sign-off figures come from `make signoff` on a clean checkout of commit ce86593
+(database `6_2_route`, `runs/signoff.rst`), which repeated to the last digit the figures of the
+stage-by-stage run of commit 6237658. The functional hold and the slew and capacitance figures come
+from `signoff run --only electrical,sdc,exceptions,constrained,slack` on the same layout with this
+commit's constraints (the bound on the clk_rx to clk_cfg scan link and the SRAM input entry). Bench figures come from the
 `signoff` bench runs named in `design.json` on the same commit. RTL is frozen at commit d816a97:
 later RTL changes need a reason from a report, a review or a failing test.
 
@@ -35,7 +41,7 @@ later RTL changes need a reason from a report, a review or a failing test.
 | Outline | near 1.6:1, long side south | 2,953.7 x 1,778.9 um (5.25 mm2), 1.66:1 | floorplan | met |
 | Scan | eight chains within 10% | 8 x 1,587 flops, 0.0% spread, 3 lockup latches; shift simulation passes through every chain | `make check-floorplan`, `make check-scan` | met |
 | Setup at ss_100C_1v60 | 0 ns | -2.143 ns, 198 of 30,357 endpoints | sign-off `slack`, extracted | missed |
-| Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | -0.182 ns on 2 scan inputs (-0.966 ns at ss on 7) | sign-off `slack`, extracted | missed |
+| Hold at ff_n40C_1v95 | 0 ns with 50 ps uncertainty | -0.182 ns on 2 scan inputs (-0.594 ns at ss on 6); shift mode -2.330 ns at ss on 82 paths between domains, output hold -1.554 ns | sign-off `slack`, extracted | missed |
 | Recovery and removal | met on every asynchronous reset pin | met in func at every corner; removal -0.657 ns in shift at ss on 2 pins (rst_n into the clk_cfg reset synchronizer) | sign-off `slack` | missed in shift |
 | Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | clk_core 5.112 ns, clk_cfg 5.655 ns, clk_rx 1.792 ns, clk_tx 1.468 ns | `make check-clocks` at ss, routed | missed on clk_core and clk_cfg |
 | Clock skew | 0.6 ns per domain | clk_core 1.484 ns, clk_cfg 0.374 ns, clk_rx 0.179 ns, clk_tx 0.076 ns at ss; clk_core 0.663 ns at ff | `make check-clocks`, routed | missed on clk_core |
@@ -62,7 +68,7 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make place` | floorplan, scan replacement, power grid, placement with scan stitching and setup repair |
 | `make report` | timing at ss_100C_1v60 and ff_n40C_1v95 after placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock trees, global routing, detailed routing, GDS |
-| `make eco` | timing repair on extracted parasitics and rerouting of the changed nets, on a clean route |
+| `make eco` | timing ECO on the routed layout: sign-off extraction, repair in three sessions (func at ss, func at ff, shift) on sign-off's parasitics, then rerouting of the changed nets and antenna diodes; not yet in the sign-off chain (`runs/eco.rst`) |
 | `make views` | LEF, Liberty for each corner, netlist, SPEF, SDC and pin order from the routed design |
 | `make check-floorplan` | utilization, keep-outs, orientations, pins, layers and scan chain balance |
 | `make check-scan`, `make check-clocks`, `make check-reset` | scan shift simulation, skew and insertion, four-state reset simulation |
