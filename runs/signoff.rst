@@ -79,3 +79,14 @@ the sign-off figures were the same to the last digit::
 
 Each open item is a row of ``signoff/pending`` with its figure; ``make`` exits with status 2, since
 sign-off is open and the clock check misses.
+
+Constraint changes checked on the same layout
+=============================================
+
+After the bound on the clk_rx to clk_cfg scan link (functional scan constraints) and the
+``[[timing.macro_pin]]`` entry for the SRAM inputs, ``signoff run --only
+electrical,sdc,exceptions,constrained,slack -D stage=6_2_route`` ran on the layout of the clean
+checkout's run. ``sdc``, ``exceptions`` and ``constrained`` passed; the functional hold at ss went
+from -0.966 ns on 7 endpoints to -0.594 ns on 6 (scan_in[1] into a degamma table flop's scan
+input), and the fast corner's slew misses from 185 pins, all but a few of them SRAM inputs, to 23
+(carry chains of a regamma evaluator, worst 1.376 ns). The other figures were unchanged.
