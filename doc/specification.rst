@@ -291,28 +291,36 @@ at the clk_core edge after tbl_we rises for its curve.
 Clock trees
 ^^^^^^^^^^^
 
-clk_core's upper levels are planned. Its registers are clustered by location into 32 groups, and
-the groups into four quarters. Four clkbuf_16 source buffers beside the clk_core pin each drive one
-wire to a quarter buffer at the middle of its quarter, and each quarter buffer drives the group
-buffers of its quarter. The tree builder builds only the leaves under each group buffer, with
-clusters of up to 20 registers within 60 um. The groups lie at different distances from the pin, so
-a group whose latest register is more than 0.2 ns ahead of the latest group's gets clkbuf_2 delay
-stages ahead of its group buffer, up to six. Each curve table's clock gate hangs on the nearest
-quarter buffer's net, one level above the leaves in place of a group buffer, and the tree builder
-builds the gate's own leaves. runs/clock_tree.svg draws the tree.
+clk_core's tree is planned down to its leaves, and the tree builder builds none of it. The registers
+in the band are split into regions of equal count, each split halving a region along the longer
+side of its box. Two splits give four level-1 regions, two more give sixteen level-2 regions, two
+more give 64 groups, and each group is halved until no leaf has more than 32 registers or spans
+more than 150 um (half the width plus the height of its box). Each region's buffer stands at its
+middle register: clkbuf_16 for the level-1, level-2 and group buffers, clkbuf_8 for the leaves. Four
+clkbuf_16 source buffers beside the clk_core pin each drive one level-1 buffer, so that no wire of
+the upper tree carries more than one long branch. The few registers beside the upper macro row's
+ports get groups of their own, whose buffer stands at the top of the band below them on the nearest
+level-2 net.
+
+The seven curve-table clock gates hang on a clkbuf_16 source of their own at the pin, and the tree
+builder builds each gate's tree. Registers that the builder leaves on a net that also drives buffers
+get a clkbuf_4 of their own. Then every buffer that drives registers, which are the leaves, the SRAM
+clock buffers and the leaves under the gates, gets a chain of clkbuf_2 ahead of it, one for each
+0.17 ns that its latest register lies before the latest one of the tree, in up to three rounds.
+runs/clock_tree.svg draws the tree.
 
 clk_rx and clk_tx each drive a clkbuf_16 beside their pin, and that buffer drives the clock's tree.
-The divider flop and the clock mux stand beside the clk_core pin and are clocked from the first
-source buffer, ahead of every clk_core leaf, and the mux output drives a second clkbuf_16 that feeds
+The divider flop and the clock mux stand beside the clk_core pin and are clocked from a clkbuf_8
+source of their own, ahead of every clk_core leaf, and the mux output drives a second clkbuf_16 that feeds
 clk_cfg's tree. Each SRAM is clocked through a clkbuf_8 beside the macro, hung on the branch that
 feeds the leaf of the SRAM's nearest register, so that the SRAM and that register see the same
 number of stages.
 
-The insertion limits (3.5 ns, 4.0 ns for clk_cfg from clk_core's pin) were set for the planned
-outline. On the outline that the synthesized design needs, the farthest register lies about 3.2 mm
-from the clk_core pin, and clk_core's tree takes about 4.4 ns at ss_100C_1v60, so both limits and
-the 0.6 ns skew limit of clk_core and clk_cfg are not met. The port budgets count from the mean
-arrival at the port registers, so the chip level sees the block's own insertion through them.
+The insertion limits are 3.5 ns, and 4.0 ns for clk_cfg from clk_core's pin, with 0.6 ns of skew
+in each domain. At ss_100C_1v60 a clkbuf_16 stage takes 0.45 to 0.6 ns here, and the longest branch
+runs from the pin about 2.1 mm east, so clk_core's six stages from the port come to about 3.8 ns;
+runs/clock_tree.rst gives the figures. The port budgets count from the mean arrival at the port
+registers, so the chip level sees the block's own insertion through them.
 
 Modes
 ^^^^^
@@ -419,16 +427,16 @@ that no macro row divides the logic.
        30 edge channel, 5.5 margin
      - 2,953.7
    * - y
-     - 5.4 margin, 813.6 band, 416.54 lower row, 80.3 aging channel, 416.54 upper row, 41.1 north
+     - 5.4 margin, 730.8 band, 416.54 lower row, 38.9 aging channel, 416.54 upper row, 40.2 north
        channel, 5.4 margin
-     - 1,778.9
+     - 1,653.8
 
 The upper row holds the four stress banks, mirrored about x, so that dout1 faces the aging channel
 and port 0's data and mask face the north channel. Port 1's address and csb1 stay on the east face
 and port 0's address and controls on the west face, each in a column gap or an edge channel. The lower row holds the four demura banks with
 port 0 facing the band, in the order gain even, gain odd, offset even, offset odd from west to east.
-The west one is mirrored about y, so that its pins open onto the 60 um channel above the aging-gain
-bank nearer that channel's east end. The aging-gain bank faces port 0 onto the band, 343 um above the
+The west one is mirrored about y, so that its pins open onto the 40 um channel above the aging-gain
+bank nearer that channel's east end. The aging-gain bank faces port 0 onto the band, 281 um above the
 south edge, so the input pins and the input FIFO keep the corner below it.
 
 Soft blockages keep the global placer out of the column gaps, the edge channels, the aging channel,
@@ -442,11 +450,11 @@ the lower row (see the runs' routing records).
 Utilization here is the standard-cell area, taps included, over the core area less the macros and their
 halos, as measured by the project's floorplan check. The target at the floorplan is 45%, and the
 floorplan script derives the outline from it, so a later change of the RTL moves the outline with it.
-The script sums the synthesized cells, each flop with the area of the scan flop that replaces it (1.06
-mm2 on the netlist of commit d816a97), and divides by 45% less the taps' share of the rows (1.6%),
-which gives 2.45 mm2 of free core. With the macros and their 10 um halos the core comes to 5.21 mm2.
-The column gaps fix the width at 2,942.6 um, rounded up to whole sites, and the core area the height at 1,768.0 um, an aspect of
-1.66. Each macro row is then moved by a few microns so that its top edge lies about 0.8 um above a
+The script sums the synthesized cells, each flop with the area of the scan flop that replaces it (0.90
+mm2 on the netlist of commit 7409042), and divides by 45% less the taps' share of the rows (1.6%),
+which gives 2.07 mm2 of free core. With the macros and their 10 um halos the core comes to 4.83 mm2.
+The column gaps fix the width at 2,942.6 um, rounded up to whole sites, and the core area the height
+at 1,642.9 um, an aspect of 1.79. Each macro row is then moved by a few microns so that its top edge lies about 0.8 um above a
 multiple of 6.9 um, where SRAM rows route well in this kit. The die adds a margin of 5.52 um in x and
 5.44 um in y round the core, so that the rails of the edge rows stay inside it.
 

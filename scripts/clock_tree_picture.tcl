@@ -82,11 +82,11 @@ for {set group 0} {[$block findNet clk_core_group_$group] ne "NULL"} {incr group
 }
 
 # Draw the upper tree
-# Source buffers to quarter buffers, quarter buffers to group buffers and clock gates.
-foreach prefix {clk_core_source clk_core_quarter} width {3 2} {
-    for {set index 0} {$index < 4} {incr index} {
-        set net [$block findNet ${prefix}_$index]
-        if {$net eq "NULL"} {
+# Sources to level-1 buffers, level-1 to level-2 buffers, level-2 to group buffers, and the gates'
+# sources to the clock gates.
+foreach pattern {clk_core_source_* clk_core_level1_* clk_core_level2_*} width {3 2 1} {
+    foreach net [$block getNets] {
+        if {![string match $pattern [$net getName]] || [$net getFirstOutput] eq "NULL"} {
             continue
         }
         lassign [center [[$net getFirstOutput] getInst]] x0 y0
@@ -100,7 +100,7 @@ foreach prefix {clk_core_source clk_core_quarter} width {3 2} {
         }
     }
 }
-puts $svg "<text x=\"6\" y=\"14\">clk_core: source buffers at the pin, quarter buffers, group buffers (squares), leaf buffers (dots) and leaf regions by group; SRAMs grey</text>"
+puts $svg "<text x=\"6\" y=\"14\">clk_core: source buffers at the pin, level-1, level-2 and group buffers (squares), leaf buffers (dots) and register regions by group; SRAMs grey</text>"
 puts $svg "</svg>"
 close $svg
 puts "wrote $output"

@@ -138,14 +138,12 @@ foreach inst [$block getInsts] {
 }
 puts "\[stage\] [expr {[llength $macro_clocks] / 2}] SRAM clock pins held back from the tree builder"
 
-# Plan clk_core's upper tree
-# The tree builder alone puts eight clkbuf_16 stages ahead of the nearest register, so the levels
-# above the leaves are built here. The sinks are split in two along the longer side of their box,
-# four times over, into 16 groups of equal count. Four source buffers at the pin each drive one
-# wire to a quarter buffer at the quarter's middle sink, each quarter buffer drives the four group
-# buffers of its quarter, and the tree builder builds only the leaves under each group buffer.
-# Clock gates hang on their quarter's net, so that a gate and its tree stand in place of a group
-# buffer and its leaves.
+# Plan clk_core's tree
+# The tree builder alone puts eight clkbuf_16 stages ahead of the nearest register, and under a
+# planned upper level its branch stage drove 0.85 pF, so clk_core's tree is built here down to the
+# leaves: four source buffers at the pin, four level-1 and sixteen level-2 buffers, 64 groups and
+# leaves of up to LEAF_SIZE registers, every buffer at the middle register of the region that it
+# drives. The tree builder builds only the trees under the clock gates, clk_rx, clk_tx and clk_cfg.
 proc sink_list {net} {
     set sinks {}
     foreach pin [$net getITerms] {
@@ -158,78 +156,22 @@ proc sink_list {net} {
     return $sinks
 }
 
-proc cluster_sinks {sinks count} {
-    # Seed the centres along the sinks sorted by x, then refine by k-means
-    set sorted [lsort -integer -index 1 $sinks]
-    set centres {}
-    for {set index 0} {$index < $count} {incr index} {
-        set sink [lindex $sorted [expr {int(($index + 0.5) * [llength $sorted] / $count)}]]
-        lappend centres [lrange $sink 1 2]
-    }
-    for {set round 0} {$round < 20} {incr round} {
-        array unset member
-        for {set index 0} {$index < $count} {incr index} {
-            set member($index) {}
-        }
-        foreach sink $sinks {
-            lassign $sink pin x y
-            set best 0
-            set best_distance -1
-            for {set index 0} {$index < $count} {incr index} {
-                lassign [lindex $centres $index] cx cy
-                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $index
-                    set best_distance $distance
-                }
-            }
-            lappend member($best) $sink
-        }
-        set members {}
-        for {set index 0} {$index < $count} {incr index} {
-            lappend members $member($index)
-        }
-        set centres {}
-        foreach group $members {
-            if {[llength $group] == 0} {
-                lappend centres {0 0}
-                continue
-            }
-            set xs [lsort -integer [lmap sink $group {lindex $sink 1}]]
-            set ys [lsort -integer [lmap sink $group {lindex $sink 2}]]
-            set middle [expr {[llength $group] / 2}]
-            lappend centres [list [lindex $xs $middle] [lindex $ys $middle]]
-        }
-    }
-    return [lmap group $members {if {[llength $group]} {set group} else {continue}}]
-}
-
-proc middle_sink {sinks} {
+proc middle_point {sinks} {
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set x [lindex $xs [expr {[llength $xs] / 2}]]
-    set y [lindex $ys [expr {[llength $ys] / 2}]]
-    set best ""
-    foreach sink $sinks {
-        set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $sink
-            set best_distance $distance
-        }
-    }
-    return [lrange $best 1 2]
+    set middle [expr {[llength $sinks] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
 }
 
-proc clock_buffer {name x y input} {
+proc clock_buffer {name master x y} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    return $net
+    return $buffer
 }
 
 set clk_core_net [$block findNet clk_core]
@@ -242,58 +184,175 @@ foreach sink [sink_list $clk_core_net] {
         lappend register_sinks $sink
     }
 }
-# Cluster the sinks into groups, and the groups into quarters by their middle sinks
-set group_count 32
-set groups [cluster_sinks $register_sinks $group_count]
-set group_points {}
-foreach members $groups {
-    lappend group_points [list $members {*}[middle_sink $members]]
-}
-set quarter_groups [cluster_sinks $group_points 4]
-lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
-set row_height [ord::microns_to_dbu 2.72]
-set group_nets {}
-set quarter_nets {}
-set quarter_points {}
-set group_index 0
-for {set quarter 0} {$quarter < [llength $quarter_groups]} {incr quarter} {
-    set points [lindex $quarter_groups $quarter]
-    set source_net [clock_buffer clk_core_source_$quarter $pin_x [expr {$pin_y + (2 + $quarter) * $row_height}] $clk_core_net]
-    set quarter_point [middle_sink $points]
-    lappend quarter_points $quarter_point
-    set quarter_net [clock_buffer clk_core_quarter_$quarter {*}$quarter_point $source_net]
-    lappend quarter_nets $quarter_net
-    if {$quarter == 0} {
-        set trunk_net $source_net
-    }
-    foreach point $points {
-        set members [lindex $point 0]
-        set group_net [clock_buffer clk_core_group_$group_index {*}[lrange $point 1 2] $quarter_net]
-        lappend group_nets [$group_net getName]
-        foreach sink $members {
-            [lindex $sink 0] disconnect
-            [lindex $sink 0] connect $group_net
-        }
-        puts "\[stage\] clk_core group $group_index in quarter $quarter: [llength $members] sinks round ([ord::dbu_to_microns [lindex $point 1]], [ord::dbu_to_microns [lindex $point 2]]) um"
-        incr group_index
-    }
+
+# Split the registers into regions of equal count
+# Each split halves a region along the longer side of its box. Two splits give the four level-1
+# regions, two more each level-2 region's four groups' worth, two more the groups, and the groups
+# are halved until no leaf has more than LEAF_SIZE registers.
+proc split_sinks {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-# Hang each clock gate on its nearest quarter's net
-foreach sink $gate_sinks {
+proc split_levels {sinks levels} {
+    if {$levels == 0} {
+        return [list $sinks]
+    }
+    set regions {}
+    foreach half [split_sinks $sinks] {
+        lappend regions {*}[split_levels $half [expr {$levels - 1}]]
+    }
+    return $regions
+}
+
+proc split_leaves {sinks size span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] == 1 || ([llength $sinks] <= $size && $extent <= $span)} {
+        return [list $sinks]
+    }
+    set leaves {}
+    foreach half [split_sinks $sinks] {
+        lappend leaves {*}[split_leaves $half $size $span]
+    }
+    return $leaves
+}
+
+# Build the tree top down
+# Each buffer stands at the middle register of its region. Four source buffers at the pin each
+# drive one level-1 buffer, so that no wire of the upper tree carries more than one long branch.
+set leaf_size 32
+set leaf_span [ord::microns_to_dbu 150]
+
+# Set the registers in the macro stack apart
+# A few registers stand beside the upper macro row's ports, up to 900 um above the band, and in a
+# leaf of band registers they had given that leaf 0.35 pF. They get groups of their own, whose
+# buffer stands at the top of the band below them.
+set band_top ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set bottom [[$inst getBBox] yMin]
+        if {$bottom > [ord::microns_to_dbu 400] && ($band_top eq "" || $bottom < $band_top)} {
+            set band_top $bottom
+        }
+    }
+}
+set band_sinks {}
+set stack_sinks {}
+foreach sink $register_sinks {
+    if {[lindex $sink 2] > $band_top} {
+        lappend stack_sinks $sink
+    } else {
+        lappend band_sinks $sink
+    }
+}
+set register_sinks $band_sinks
+lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
+set row_height [ord::microns_to_dbu 2.72]
+set level1 {}
+set counts {0 0 0 0}
+set group_index 0
+set leaf_total 0
+foreach level1_region [split_levels $register_sinks 2] {
+    set index [llength $level1]
+    set source_buffer [clock_buffer clk_core_source_$index clkbuf_16 $pin_x [expr {$pin_y + (2 + $index) * $row_height}]]
+    [$source_buffer findITerm A] connect $clk_core_net
+    set level1_buffer [clock_buffer clk_core_level1_$index clkbuf_16 {*}[middle_point $level1_region]]
+    [$level1_buffer findITerm A] connect [[$source_buffer findITerm X] getNet]
+    set level1_net [[$level1_buffer findITerm X] getNet]
+    lappend level1 [list $level1_net {*}[middle_point $level1_region]]
+    foreach level2_region [split_levels $level1_region 2] {
+        set level2_buffer [clock_buffer clk_core_level2_${index}_[incr level2_count($index)] clkbuf_16 {*}[middle_point $level2_region]]
+        [$level2_buffer findITerm A] connect $level1_net
+        set level2_net [[$level2_buffer findITerm X] getNet]
+        foreach group_region [split_levels $level2_region 2] {
+            set group_buffer [clock_buffer clk_core_group_$group_index clkbuf_16 {*}[middle_point $group_region]]
+            [$group_buffer findITerm A] connect $level2_net
+            set group_net [[$group_buffer findITerm X] getNet]
+            set leaf_index 0
+            foreach leaf [split_leaves $group_region $leaf_size $leaf_span] {
+                set leaf_buffer [clock_buffer clk_core_leaf_${group_index}_$leaf_index clkbuf_8 {*}[middle_point $leaf]]
+                [$leaf_buffer findITerm A] connect $group_net
+                set leaf_net [[$leaf_buffer findITerm X] getNet]
+                foreach sink $leaf {
+                    [lindex $sink 0] disconnect
+                    [lindex $sink 0] connect $leaf_net
+                }
+                incr leaf_index
+            }
+            incr leaf_total $leaf_index
+            incr group_index
+        }
+    }
+}
+set level2_nets {}
+foreach net [$block getNets] {
+    if {[string match clk_core_level2_* [$net getName]]} {
+        lappend level2_nets $net
+    }
+}
+foreach leaf [expr {[llength $stack_sinks] ? [split_leaves $stack_sinks $leaf_size $leaf_span] : {}}] {
+    lassign [middle_point $leaf] x y
+    set group_buffer [clock_buffer clk_core_group_$group_index clkbuf_16 $x [expr {$band_top - [ord::microns_to_dbu 20]}]]
     set best ""
-    for {set quarter 0} {$quarter < [llength $quarter_points]} {incr quarter} {
-        lassign [lindex $quarter_points $quarter] x y
-        set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+    foreach net $level2_nets {
+        lassign [[$net getFirstOutput] getInst] driver
+        lassign [$driver getLocation] node_x node_y
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $quarter
+            set best $net
             set best_distance $distance
         }
     }
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect [lindex $quarter_nets $best]
+    [$group_buffer findITerm A] connect $best
+    set leaf_buffer [clock_buffer clk_core_leaf_${group_index}_0 clkbuf_8 $x $y]
+    [$leaf_buffer findITerm A] connect [[$group_buffer findITerm X] getNet]
+    foreach sink $leaf {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect [[$leaf_buffer findITerm X] getNet]
+    }
+    incr group_index
+    incr leaf_total
 }
-puts "\[stage\] clk_core upper tree: 4 source buffers, 4 quarter buffers, $group_index group buffers, [llength $gate_sinks] clock gates on quarter nets"
+puts "\[stage\] [llength $stack_sinks] registers in the macro stack on groups of their own"
+
+set cfg_source [clock_buffer clk_core_source_cfg clkbuf_8 $pin_x [expr {$pin_y + 6 * $row_height}]]
+[$cfg_source findITerm A] connect $clk_core_net
+set trunk_net [[$cfg_source findITerm X] getNet]
+puts "\[stage\] clk_core tree: 4 sources, 4 level-1 and 16 level-2 buffers, $group_index groups, $leaf_total leaves of up to $leaf_size registers"
+
+# Drive the clock gates from sources of their own
+# The degamma gates stand west and the regamma gates east of the pin, and each side's gates share
+# one source buffer at the pin. On the level-1 nets their wires had loaded those to 0.43 pF.
+set gate_sides {}
+foreach sink $gate_sinks {
+    lappend gate_sides [expr {[lindex $sink 1] < $pin_x ? "west" : "east"}]
+}
+set gate_sources 0
+foreach side {west east} {
+    set members {}
+    foreach sink $gate_sinks gate_side $gate_sides {
+        if {$gate_side eq $side} {
+            lappend members $sink
+        }
+    }
+    if {[llength $members] == 0} {
+        continue
+    }
+    set source_buffer [clock_buffer clk_core_source_gates_$side clkbuf_16 $pin_x [expr {$pin_y + (7 + $gate_sources) * $row_height}]]
+    [$source_buffer findITerm A] connect $clk_core_net
+    foreach sink $members {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect [[$source_buffer findITerm X] getNet]
+    }
+    incr gate_sources
+}
+puts "\[stage\] [llength $gate_sinks] clock gates on $gate_sources sources of their own"
 
 # Build the trees
 # Each clock gets a tree of its own, clk_cfg from the mux output, and each clock gate's output a
@@ -304,7 +363,7 @@ puts "\[stage\] clk_core upper tree: 4 source buffers, 4 quarter buffers, $group
 # (ODB-0445).
 set start [clock seconds]
 set clock_mux_net [[$clock_mux findITerm X] getNet]
-set tree_nets [concat $group_nets [list clk_rx clk_tx [$clock_mux_net getName]]]
+set tree_nets [list clk_rx clk_tx [$clock_mux_net getName]]
 foreach inst [$block getInsts] {
     if {[regexp {__sdlclkp_} [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -385,10 +444,10 @@ estimate_parasitics -placement
 report_clock_latency
 puts "\[stage\] after the tree: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
 
-# Balance clk_core's groups
-# The groups lie at different distances from the pin and the tree builder balances each group's
-# leaves alone, so a group whose latest register is early gets a clkbuf_2 ahead of its group buffer,
-# one a round, until it is within 0.2 ns of the latest group.
+# Balance clk_core's leaves
+# Leaves differ in load and wire, and the gates' trees and the SRAM clock buffers in depth, so every
+# buffer that drives registers and whose latest register is early gets a chain of clkbuf_2 ahead of it, one for each 0.17 ns that it
+# lies before the latest one, in up to three rounds.
 proc latest_arrival {pin} {
     set latest 0.0
     set vertex [lindex [$pin vertices] 0]
@@ -400,43 +459,94 @@ proc latest_arrival {pin} {
     return [expr {$latest * 1e9}]
 }
 
-proc group_registers {net} {
-    set registers {}
+# Find the nets of clk_core's tree that drive registers or macros
+proc register_nets {net} {
+    set found {}
+    set direct 0
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} {
             continue
         }
         set inst [$pin getInst]
-        if {[regexp {__clkbuf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
-            lappend registers {*}[group_registers [[$inst findITerm X] getNet]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(clkbuf|buf)_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend found {*}[register_nets [[$inst findITerm X] getNet]]
+        } elseif {[regexp {__sdlclkp_} $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            lappend found {*}[register_nets [[$inst findITerm GCLK] getNet]]
         } else {
-            lappend registers [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"]
+            set direct 1
+        }
+    }
+    if {$direct && [llength $found] == 0} {
+        lappend found $net
+    } elseif {$direct} {
+        lappend ::mixed_nets $net
+    }
+    return $found
+}
+
+proc net_registers {net} {
+    set registers {}
+    foreach pin [$net getITerms] {
+        set master [[[$pin getInst] getMaster] getName]
+        if {[$pin isInputSignal] && ![regexp {__(clkbuf|buf|sdlclkp)_} $master]} {
+            lappend registers [sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
         }
     }
     return $registers
 }
 
+# Give registers beside buffers a leaf of their own
+# The tree builder hangs some registers of the gates' trees on nets that also drive buffers, where
+# they were 1.1 ns early, and delay ahead of such a net would delay its whole subtree.
+set mixed_nets {}
+register_nets $clk_core_net
+set mixed_index 0
+foreach net $mixed_nets {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [net_registers $net] \
+        -buffer_name clk_core_mixed_$mixed_index -net_name clk_core_mixed_$mixed_index
+    incr mixed_index
+}
+puts "\[stage\] $mixed_index register groups moved off nets that also drive buffers"
+
+# Take each driver of registers as a balance point
+# These are the leaf buffers, the SRAM clock buffers and the leaves of the trees under the clock
+# gates. The divider's source stands apart, since clk_cfg is judged on its own.
+set balance_points {}
+foreach net [register_nets $clk_core_net] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] eq "clk_core_source_cfg_buffer"} {
+        continue
+    }
+    if {[llength [net_registers $net]] == 0} {
+        continue
+    }
+    set input [expr {[regexp {__sdlclkp_} [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    lappend balance_points [list [$driver findITerm $input] $net]
+}
+puts "\[stage\] [llength $balance_points] balance points on clk_core"
 set balance_buffers 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     sta::worst_slack -max
     set latest {}
-    for {set group 0} {$group < $group_index} {incr group} {
-        set arrivals [lmap pin [group_registers [$block findNet clk_core_group_$group]] {latest_arrival $pin}]
-        lappend latest [tcl::mathfunc::max {*}$arrivals]
+    foreach point $balance_points {
+        lappend latest [tcl::mathfunc::max {*}[lmap pin [net_registers [lindex $point 1]] {latest_arrival $pin}]]
     }
     set target [tcl::mathfunc::max {*}$latest]
-    puts "\[stage\] balance round $round: group latest arrivals [format %.3f [tcl::mathfunc::min {*}$latest]] to [format %.3f $target] ns"
+    set earliest [lindex $balance_points [lsearch -exact $latest [tcl::mathfunc::min {*}$latest]] 0]
+    puts "\[stage\] balance round $round: latest arrivals [format %.3f [tcl::mathfunc::min {*}$latest]] ([[$earliest getInst] getName]) to [format %.3f $target] ns"
     set inserted 0
-    for {set group 0} {$group < $group_index} {incr group} {
-        if {$target - [lindex $latest $group] < 0.2} {
-            continue
+    foreach point $balance_points arrival $latest {
+        set input [lindex $point 0]
+        set inst [$input getInst]
+        lassign [$inst getLocation] x y
+        for {set stage 0} {$stage < int(($target - $arrival) / 0.17)} {incr stage} {
+            set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_delay_${round}_$stage
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+                -load_pins [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
+            incr inserted
         }
-        set buffer [$block findInst clk_core_group_${group}_buffer]
-        lassign [$buffer getLocation] x y
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins clk_core_group_${group}_buffer/A] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name clk_core_group_${group}_delay_$round -net_name clk_core_group_${group}_delay_$round
-        incr inserted
     }
     incr balance_buffers $inserted
     if {$inserted == 0} {
@@ -445,7 +555,7 @@ for {set round 0} {$round < 6} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
-puts "\[stage\] $balance_buffers delay buffers ahead of clk_core's group buffers"
+puts "\[stage\] $balance_buffers delay buffers ahead of clk_core's leaves"
 
 # Repair slew and capacitance on the built trees
 set start [clock seconds]

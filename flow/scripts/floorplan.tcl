@@ -53,12 +53,14 @@ set macro_area [expr {9 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $hal
 # below, with the aging channel between the rows and a channel along the north edge. The aging-gain
 # bank stands under the west end of the lower row. The logic below the stack is one band along the
 # pin edge. The column gaps carry the upper row's nets past the lower row, so the width is set from
-# the gaps and the height from the core area.
+# the gaps and the height from the core area. The aging channel carries only the stress banks' dout1
+# and the channel above the aging-gain bank only the west demura bank's port 0, so both are 40 um,
+# and the band gets the rest: at 80 and 60 um the band was 689 um and overflowed at global routing.
 set edge_channel 30
 set column_gap 50
 set north_channel 40
-set aging_channel 80
-set island_gap 60
+set aging_channel 40
+set island_gap 40
 set core_area [expr {$free_area + $macro_area}]
 set core_width [expr {4 * $macro_width + 3 * $column_gap + 2 * $edge_channel}]
 set core_height [expr {$core_area / $core_width}]

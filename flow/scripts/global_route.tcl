@@ -20,9 +20,11 @@ set_global_routing_layer_adjustment met4 0.05
 
 # Route globally
 # Any overflow left after the congestion iterations stands in the log and in
-# reports/congestion.rpt, and the stage goes on so that the layout's figures are measured.
+# reports/congestion.rpt, and the stage goes on so that the layout's figures are measured. Fifteen
+# iterations took the screened placement from 13,847 overflow units after five to 9,991, and on an
+# earlier placement 50 iterations had ended worse than five.
 set start [clock seconds]
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $env(BUILD)/reports/congestion.rpt -verbose
 puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
 

@@ -21,9 +21,29 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 # target density sits just above that. Routability inflation is capped at 0.66: with the placer's
 # own cap of 0.99 the FIFO storage packed so tightly that legalization failed (DPL-0036), and at
 # 0.75 the east end of the band overflowed at global routing.
+# Partial blockages screen the regions that overflowed at global routing during global placement
+# only: the regamma evaluators and the output FIFO in the south-east, the band east of the aging-gain
+# bank, and the middle of the band's east half. A five-iteration route overflowed by 21,259 units
+# without them, 13,847 with the first alone and 5,979 with all three. Each entry is a box in um and
+# the share of its sites that cells may fill.
+set placement_screens {
+    {2100 5.44 2948.14 600} 85
+    {560 5.44 950 300} 80
+    {1750 300 2400 736} 88
+}
+set screens {}
+foreach {box density} $placement_screens {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x_min y_min x_max y_max
+    set screen [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+    $screen setMaxDensity $density
+    lappend screens $screen
+}
 set start [clock seconds]
 global_placement -routability_driven -density 0.62 -routability_max_density 0.66
 puts "\[stage\] global placement in [expr {[clock seconds] - $start}] s"
+foreach screen $screens {
+    odb::dbBlockage_destroy $screen
+}
 
 # Buffer the ports
 # buffer_ports skips inputs under case analysis, so those get a buffer of their own.

@@ -1,0 +1,87 @@
+Channels and placement screens
+==============================
+
+The trimmed netlist overflowed global routing in the south-east of the band (``runs/closure.rst``).
+The band was 689.4 um high, and after placement repair its cells filled 60 to 75% of the rows in
+every 150 um square, so routability inflation had no room to spread the congested regions. This
+record covers the two changes that followed: narrower channels in the macro stack, which give the
+band more height at the same outline, and partial blockages that screen the congested regions during
+global placement.
+
+Cause
+-----
+
+The soft blockages over the stack's channels count as free core in the 45% utilization but hold no
+logic, so the band carried about 63% after placement repair. The aging channel (80 um) carries only
+the stress banks' 128 dout1 nets to the column gaps, and the channel above the aging-gain bank (60 um)
+only the west demura bank's port 0. A five-iteration global route on the 0.66 placement also put a
+third of its overflow on edges of no capacity over the macros, where nets that could not pass the
+band crossed the lower row and the aging-gain bank.
+
+Probes
+------
+
+Each probe ran floorplan, scan, power grid, placement with its repairs, the tree stage of commit
+f169cc7 with its shift-mode hold repair, and a global route of five congestion iterations on
+``4_cts.odb``, with the flow's layer adjustments (met1 0.25, met2 0.20, met3 and met4 0.05). The row
+marked 0.66 is the earlier probe, on ``4_1_cts_func.odb`` (before the 1,042 shift-mode hold buffers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 30 12 12
+
+   * - Floorplan and screens
+     - Band (um)
+     - Screens (box in um, share of sites)
+     - Overflow
+     - Wire (m)
+   * - aging channel 80, gap above the aging-gain bank 60 (0.66 probe)
+     - 689.4
+     - none
+     - 14,739
+     - 8.49
+   * - a: aging channel 40, gap 40
+     - 730.8
+     - none
+     - 21,259
+     - 9.23
+   * - c: aging channel 35, gap 30, north channel 30
+     - 744.6
+     - none
+     - 25,050
+     - 9.39
+   * - b: as a
+     - 730.8
+     - south-east (2100-2948, 5-600) 85%
+     - 13,847
+     - 9.09
+   * - d: as a
+     - 730.8
+     - south-east 75%, east of the aging-gain bank (560-950, 5-300) 80%
+     - 13,476
+     - 9.11
+   * - e: as a (kept)
+     - 730.8
+     - south-east 85%, east of the aging-gain bank 80%, middle of the east half (1750-2400,
+       300-736) 88%
+     - 5,979
+     - 8.67
+
+With fifteen iterations in place of five, b fell from 13,847 to 9,991 overflow units (9.51 m), so on
+the wider band more iterations help. The narrower channels alone did not cut the overflow, and the
+narrowest set (c) raised it. The screens did: the three of e halved the overflow of b and took 0.4 m
+of wire off. Of e's 5,668 overflow units in the congestion report, 2,586 still lie on edges of no
+capacity over the macros, and 1,106 in the 300 um square east of the aging-gain bank. Placed setup
+was -0.177 ns with e (-0.010 with b).
+
+Kept
+----
+
+The floorplan script sets the aging channel and the gap above the aging-gain bank to 40 um, which
+makes the band 730.8 um and puts the aging-gain bank 281 um above the south edge. The outline is
+unchanged (2,953.7 x 1,653.8 um). The placement script creates e's three screens as partial
+blockages before global placement and removes them after it, so legalization and the later stages
+see only the soft blockages over the channels. The global route runs fifteen congestion iterations.
+
+Not tried: screens over the west half, a second round of screens from e's own congestion map, and
+moving units between the band's halves.
