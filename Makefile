@@ -43,7 +43,7 @@ VIEWS_INPUTS := flow/scripts/views.tcl constraints/baselard_pcp_func.sdc constra
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 .PHONY: FORCE all synth floorplan scan pdn place report picture check-floorplan early bench ci clean-flow \
-	cts grt route repair eco gds routed-picture views check-scan check-clocks check-reset checks signoff
+	cts grt route repair eco gds routed-picture views check-scan check-clocks check-reset check-model checks signoff
 
 all: report check-floorplan
 
@@ -188,6 +188,12 @@ check-clocks: views
 
 check-reset: synth
 	scripts/reset_check
+
+# Timing model against the block
+# Each corner's Liberty model is timed at a one-instance top and compared port by port with the
+# routed netlist and that corner's parasitics.
+check-model: views
+	scripts/model_check
 
 # Floorplan targets
 check-floorplan: place

@@ -149,3 +149,12 @@ fails = "bench"
 name = "standby_ack_early"
 patch = "tests/cases/faults/standby_ack_early.patch"
 fails = "bench"
+
+# The timing model check runs on the built views, so the copy needs the netlist and each corner's
+# parasitics, which are too large to be copied unasked.
+[[fault]]
+name = "liberty_arc_removed"
+build = "tclsh tests/cases/faults/liberty_arc_removed.tcl"
+command = "scripts/model_check"
+says = "clock-to-output max tx_valid: no model figure"
+needs = ["build/flow/views/baselard_pcp.v", "build/flow/views/baselard_pcp_ss_100C_1v60.spef", "build/flow/views/baselard_pcp_tt_025C_1v80.spef", "build/flow/views/baselard_pcp_ff_n40C_1v95.spef"]

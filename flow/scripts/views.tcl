@@ -9,8 +9,22 @@ file mkdir $views
 read_liberty $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__${corner}.lib
 read_liberty $env(SRAM_LIB)
 read_db $env(BUILD)/$env(VIEW_DB).odb
+
+# Read the constraints without the input drivers
+# The timing model would otherwise count the assumed driving cell into every input arc, and the top
+# adds its own driver on top of it.
 set ::clock_tree_built 1
-read_sdc $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc
+set sdc_in [open $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc]
+set sdc_out [open $views/baselard_pcp_model_$corner.sdc w]
+while {[gets $sdc_in line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+        puts $sdc_out $line
+    }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $views/baselard_pcp_model_$corner.sdc
+file delete $views/baselard_pcp_model_$corner.sdc
 puts "\[stage\] views for $corner"
 
 # Extract the routed wires
@@ -20,6 +34,7 @@ set rules [dict get {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} $corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 write_spef $views/baselard_pcp_${corner}.spef
+read_spef $views/baselard_pcp_${corner}.spef
 set_propagated_clock [all_clocks]
 
 # Write the timing model
@@ -34,8 +49,9 @@ if {$corner eq "tt_025C_1v80"} {
     write_verilog -remove_cells {sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 \
         sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 \
         sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12} $views/baselard_pcp.v
+    write_verilog $views/baselard_pcp_physical.v
     file copy -force $env(PROJECT_ROOT)/constraints/baselard_pcp_func.sdc $views/baselard_pcp_func.sdc
     file copy -force $env(PROJECT_ROOT)/constraints/baselard_pcp_shift.sdc $views/baselard_pcp_shift.sdc
     file copy -force $env(PROJECT_ROOT)/flow/pin_order.csv $views/baselard_pcp_pins.csv
-    puts "\[stage\] wrote baselard_pcp.lef, .v, the SDC files and the pin order"
+    puts "\[stage\] wrote baselard_pcp.lef, the netlists with and without physical cells, the SDC files and the pin order"
 }
