@@ -120,6 +120,9 @@ module baselard_pcp_tb;
   int driver_line = 0;
   int driver_pair = 0;
 
+  // Lock glitch in progress, not recorded as a loss
+  bit lock_glitch_active = 0;
+
   // Output monitor state
   bit monitor_enable = 0;
   int monitor_pairs_per_line = 64;
@@ -289,6 +292,48 @@ module baselard_pcp_tb;
       r_pending_data = {cfg_rresp, cfg_rdata};
     end
   end
+
+  // Check that stby_ack rises only after every accepted transaction has its response
+  // Sampled at the falling edge of clk_core. With clk_cfg low there, a handshake completes at the
+  // next rising edge, so it counts only from the following sample on.
+  int accepted_transactions = 0;
+  int answered_transactions = 0;
+  bit accepted_in_request = 0;
+  bit ack_seen = 0;
+  int standby_entries = 0;
+  int standby_late_accepts = 0;
+  always @(negedge clk_core) begin
+    if (monitor_enable && rst_n) begin
+      if (stby_ack && !ack_seen) begin
+        standby_entries++;
+        if (accepted_in_request)
+          standby_late_accepts++;
+        if (accepted_transactions - answered_transactions > int'(cfg_bvalid || cfg_rvalid))
+          fail($sformatf("stby_ack rose with %0d accepted AXI transactions unanswered",
+                         accepted_transactions - answered_transactions - int'(cfg_bvalid || cfg_rvalid)));
+      end
+      ack_seen = stby_ack;
+      if (!stby_req)
+        accepted_in_request = 0;
+      if (!clk_cfg) begin
+        if (cfg_awvalid && cfg_awready)
+          accepted_transactions++;
+        if (cfg_arvalid && cfg_arready)
+          accepted_transactions++;
+        if (stby_req && ((cfg_awvalid && cfg_awready) || (cfg_arvalid && cfg_arready)))
+          accepted_in_request = 1;
+        if (cfg_bvalid && cfg_bready)
+          answered_transactions++;
+        if (cfg_rvalid && cfg_rready)
+          answered_transactions++;
+      end
+    end
+  end
+
+  function automatic string standby_summary();
+    return $sformatf("%0d standby entries checked at stby_ack, %0d with a transaction accepted after stby_req",
+                     standby_entries, standby_late_accepts);
+  endfunction
 
   // Step to the master's drive point after a rising edge of clk_cfg
   task automatic cfg_drive_point();
@@ -839,7 +884,7 @@ module baselard_pcp_tb;
       if ((f.vblank < 6 && c == 0) || c == 1)
         f.t_vs = $realtime;
       rx_cycle();
-      if (!rx_lock && f.valid_pairs < 0 && c >= (f.vblank < 6 ? 0 : 1))
+      if (!rx_lock && !lock_glitch_active && f.valid_pairs < 0 && c >= (f.vblank < 6 ? 0 : 1))
         f.valid_pairs = 0;
       if (driver_abort) begin
         f.truncated = 1;
@@ -857,7 +902,7 @@ module baselard_pcp_tb;
           rx_vs = 0;
           rx_hs = f.missing_hsync_line != y && (f.hblank[y] < 4 ? c == 0 : c >= 1 && c < 4);
           rx_cycle();
-          if (!rx_lock && f.valid_pairs < 0)
+          if (!rx_lock && !lock_glitch_active && f.valid_pairs < 0)
             f.valid_pairs = index;
           if (driver_abort) begin
             f.truncated = 1;
@@ -874,7 +919,7 @@ module baselard_pcp_tb;
         rx_pixel1 = f.pairs[index][59:30];
         index++;
         rx_cycle();
-        if (!rx_lock && f.valid_pairs < 0)
+        if (!rx_lock && !lock_glitch_active && f.valid_pairs < 0)
           f.valid_pairs = index - 1;
         if (driver_abort) begin
           f.truncated = 1;
@@ -1084,6 +1129,10 @@ module baselard_pcp_tb;
     response_handshakes = 0;
     read_handshakes = 0;
     read_data_handshakes = 0;
+    accepted_transactions = 0;
+    answered_transactions = 0;
+    accepted_in_request = 0;
+    ack_seen = 0;
     model.reset();
     #(length);
     rst_n = 1;
@@ -1161,6 +1210,28 @@ module baselard_pcp_tb;
     rx_lock = 1;
     window.t_end = $realtime + 20.0 * core_period;
     disruptions.push_back(window);
+  endtask
+
+  // Step to a random point of a clk_core cycle clear of its rising edges, so that a pulse of n
+  // periods from here spans exactly n rising edges
+  task automatic core_cycle_phase();
+    @(posedge clk_core);
+    #(DRIVE_DELAY + random_time(core_period - 2.0 * DRIVE_DELAY));
+  endtask
+
+  // Drop rx_lock for exactly the given number of clk_core samples
+  task automatic lock_drop(int samples);
+    core_cycle_phase();
+    rx_lock = 0;
+    #(samples * core_period);
+    rx_lock = 1;
+  endtask
+
+  // Lock glitch that the filter must ignore
+  task automatic lock_glitch(int samples);
+    lock_glitch_active = 1;
+    lock_drop(samples);
+    lock_glitch_active = 0;
   endtask
 
   task automatic stop_rx(realtime stopped, bit link_loss);
@@ -1464,6 +1535,7 @@ module baselard_pcp_tb;
       wait_frame_after(recovered, 5.0 * frame_period + 20000.0, $sformatf("restart event %0d", n));
     end
     note($sformatf("restart: 24 stops in %0d core cycles", core_cycles - start_cycles));
+    note({"restart: ", standby_summary()});
     if (core_cycles - start_cycles >= 50000)
       fail("restart test took 50,000 core cycles or more");
     auto_frames = 0;
@@ -2140,6 +2212,7 @@ module baselard_pcp_tb;
     if (write_handshakes != response_handshakes || read_handshakes != read_data_handshakes)
       fail($sformatf("handshake counts: AW %0d, B %0d, AR %0d, R %0d", write_handshakes, response_handshakes,
                      read_handshakes, read_data_handshakes));
+    note({"host: ", standby_summary()});
   endtask
 
   task automatic test_host();
@@ -2182,6 +2255,66 @@ module baselard_pcp_tb;
     #(random_time(100.0));
     tx_ready_mode = READY_HIGH;
     wait_idle(100.0 * core_period);
+    run_frame(make_frame(64, 6, 20, 80), 1);
+  endtask
+
+  // Lock glitches of one and two samples, then a drop of the filter's minimum length
+  task automatic lock_glitches();
+    frame_record f;
+    disruption_t window;
+    bit [31:0] before_frames;
+    bit [31:0] before_drops;
+    bit [31:0] data;
+
+    note("frames: lock glitches of 1 and 2 core cycles in blanking and in active video are filtered out");
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, before_drops);
+    f = make_frame(64, 6, 20, 80);
+    f.must_complete = 1;
+    queue_frame(f);
+    wait (driver_busy);
+    #(20.0 * rx_period);
+    lock_glitch(1);
+    #(20.0 * rx_period);
+    lock_glitch(2);
+    wait (driver_busy && driver_line == 1 && driver_pair == 30);
+    lock_glitch(1);
+    wait (driver_busy && driver_line == 3 && driver_pair == 10);
+    lock_glitch(2);
+
+    // Leave one high sample between the glitches, which the filter must hold through
+    wait (driver_busy && driver_line == 4 && driver_pair == 50);
+    lock_glitch(1);
+    lock_glitch(2);
+    wait_idle(0);
+    wait_frame_after(f.t_begin, 50000.0, "lock glitches of 1 and 2 core cycles");
+    if (f.matched != 2)
+      fail("frame with lock glitches of 1 and 2 core cycles did not come out whole");
+    check_irq(5'b00001, 5'b11110, "lock glitches of 1 and 2 core cycles");
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, data);
+    if (data != before_drops)
+      fail($sformatf("DROP_COUNT grew by %0d over lock glitches of 1 and 2 core cycles", data - before_drops));
+
+    note("frames: lock dropped for 4 core cycles in active video abandons the frame");
+    read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, before_frames);
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, before_drops);
+    f = make_frame(64, 6, 20, 80);
+    f.completes_in_model = 0;
+    f.must_complete = 0;
+    queue_frame(f);
+    wait (driver_busy && driver_line == 2 && driver_pair == 40);
+    window.t_start = $realtime;
+    lock_drop(4);
+    abandon_reference = $realtime + 6.0 * core_period;
+    window.t_end = $realtime + 20.0 * core_period;
+    disruptions.push_back(window);
+    wait_idle(300.0 * core_period);
+    check_irq(5'b10000, 5'b00001, "lock dropped for 4 core cycles");
+    read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, data);
+    if (data != before_frames)
+      fail($sformatf("FRAME_COUNT grew by %0d over a frame with the lock dropped for 4 core cycles", data - before_frames));
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, data);
+    if (data - before_drops != 1)
+      fail($sformatf("DROP_COUNT grew by %0d over a frame with the lock dropped for 4 core cycles", data - before_drops));
     run_frame(make_frame(64, 6, 20, 80), 1);
   endtask
 
@@ -2459,6 +2592,8 @@ module baselard_pcp_tb;
     wait_idle(100.0 * core_period);
     run_frame(make_frame(64, 6, 20, 80), 1);
     check_irq(5'b00010, 5'b00000, "clk_tx stops in active video");
+
+    lock_glitches();
 
     note("frames: lock loss with the input FIFO partly full");
     lock_loss_at(0, 20, 1);
