@@ -310,6 +310,9 @@ clock buffers and the leaves under the gates, gets a chain of clkbuf_2 ahead of 
 runs/clock_tree.svg draws the tree.
 
 clk_rx and clk_tx each drive a clkbuf_16 beside their pin, and that buffer drives the clock's tree.
+In the shift mode one test clock drives all four trees, so a chain of clkbuf_2 ahead of each of
+these two source buffers delays its latest register to 0.1 ns under clk_core's latest one, or
+under the 3.5 ns limit where clk_core is later.
 The divider flop and the clock mux stand beside the clk_core pin and are clocked from a clkbuf_8
 source of their own, ahead of every clk_core leaf, and the mux output drives a second clkbuf_16 that feeds
 clk_cfg's tree. Each SRAM is clocked through a clkbuf_8 beside the macro, hung on the branch that

@@ -557,6 +557,38 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "\[stage\] $balance_buffers delay buffers ahead of clk_core's leaves"
 
+# Delay clk_rx and clk_tx to clk_core's insertion
+# In the shift mode one test clock drives every tree, and clk_rx and clk_tx reached their registers
+# 2.2 ns before clk_core, so hold repair put delay cells of 1.2 to 1.5 ns each on the input FIFO's
+# read paths, which then missed setup by 7 ns at global routing. A chain of clkbuf_2 ahead of each
+# one's source buffer brings its latest register to 0.1 ns under clk_core's latest, or under the
+# 3.5 ns limit where clk_core is later.
+sta::worst_slack -max
+set core_latest [tcl::mathfunc::max {*}[lmap point $balance_points {tcl::mathfunc::max {*}[lmap pin [net_registers [lindex $point 1]] {latest_arrival $pin}]}]]
+set port_target [expr {min($core_latest, 3.5) - 0.1}]
+foreach port {clk_rx clk_tx} {
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -clock [get_clocks $port]] {
+        set latest [expr {max($latest, [latest_arrival $pin])}]
+    }
+    set stages [expr {max(0, int(($port_target - $latest) / 0.17))}]
+    set port_source ""
+    foreach pin [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$pin isInputSignal]} {
+            set port_source [$pin getInst]
+        }
+    }
+    lassign [$port_source getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [sta::find_pin "[$port_source getName]/A"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${port}_delay_$stage -net_name ${port}_delay_$stage
+    }
+    puts "\[stage\] $port latest register at [format %.3f $latest] ns, $stages delay buffers ahead of its source for [format %.3f $port_target] ns"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Repair slew and capacitance on the built trees
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10

@@ -28,26 +28,13 @@ global_route -congestion_iterations 15 -allow_congestion \
     -congestion_report_file $env(BUILD)/reports/congestion.rpt -verbose
 puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
 
-# Repair slew and capacitance on the routed estimate
-# Repairs move and add cells, so each one is legalized and its nets rerouted incrementally.
+# Report the routed estimate
+# Slew, capacitance and timing are not repaired here. On the screened placement repair_design had not
+# ended its first pass after 50 minutes, nor repair_timing its first after 15, with the guides
+# rerouted incrementally after each change, so the tree stage repairs on the placement estimate and
+# the timing ECO on sign-off's parasitics of the routed layout.
 estimate_parasitics -global_routing
-puts "\[stage\] before repair: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns"
-set start [clock seconds]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $env(BUILD)/reports/congestion_repair_design.rpt
-puts "\[stage\] design repair in [expr {[clock seconds] - $start}] s"
-
-# Repair setup, then hold
-set start [clock seconds]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
-detailed_placement
-global_route -end_incremental -congestion_report_file $env(BUILD)/reports/congestion_repair_timing.rpt
-puts "\[stage\] timing repair in [expr {[clock seconds] - $start}] s"
+puts "\[stage\] routed estimate: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns, [sta::max_slew_violation_count] slew violations"
 
 # Repair antennas on the guides
 # Diodes go into free sites before detailed routing, so the router settles their wires with the
