@@ -116,3 +116,74 @@ What follows
 Spread the east end of the band further before routing: a density screen over the south-east, or
 part of the regamma evaluators moved west, judged by the overflow of a short global route. The outline itself
 is the derived one and is not enlarged.
+
+Second run on the trimmed netlist
+=================================
+
+``make signoff`` ran again on the trimmed netlist (RTL of commit 7409042) with the narrower channels
+and the three placement screens of ``runs/routability.rst`` and the tree of ``runs/clock_tree.rst``.
+The flow scripts are those of commit f2b48ba. The tree stage was run four times on the same placement
+while its balancing was mended, and global routing three times while its repairs were taken out, as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Stage
+     - Result
+   * - Placement
+     - GPL-1004 minimum feasible density 0.59, HPWL 4.66 m, placed setup -0.177 ns, hold +0.048 ns,
+       3.62 mm2 with the macros
+   * - Tree (first version)
+     - delay ahead of a buffer that repair had put on the east source wire moved a quarter 2.6 ns
+       late, and registers of the gates' trees on nets that also drive buffers stayed 1.1 ns
+       early: clk_core skew 1.294 ns at ss. Both fixed in the script
+   * - Tree (kept)
+     - clk_core 4.052 ns insertion and 0.227 ns skew at ss; setup -0.116 ns and hold -0.538 ns in
+       func after repair (hold on u_axi/cfg_rdata[4]); 714 shift-mode hold buffers
+   * - Global route on that tree
+     - 3,887 overflow units after 15 iterations (9.07 m of wire); routed estimate -6.995 ns, on
+       the input FIFO's read paths through four 1.2 to 1.5 ns delay cells that shift-mode hold
+       repair had added, because clk_rx reached its registers 2.2 ns before clk_core under the one
+       test clock. repair_design on incrementally rerouted guides had not ended its first pass after
+       50 minutes and was stopped
+   * - Tree with clk_rx and clk_tx delayed
+     - clkbuf_2 chains of 9 and 10 stages ahead of their sources: clk_rx 3.585 ns and clk_tx
+       3.405 ns at ss (clk_rx 0.085 ns over its 3.5 ns limit, since the first stage, driven by
+       the port, is slower than the 0.17 ns counted); 156 shift-mode hold buffers
+   * - Global route on that tree
+     - 3,891 overflow units after 15 iterations (9.07 m); routed estimate -3.969 ns setup,
+       -1.679 ns hold, 3,381 slew violations. repair_timing had not ended its first pass after 15
+       minutes and was stopped; the stage now only repairs antennas (4,585 diodes and 625 jumpers in
+       the first round) before detailed routing
+
+The clock check at ``4_cts.odb`` of the kept run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - Insertion at ss / ff (ns)
+     - Skew at ss / ff (ns)
+     - Limit
+   * - clk_core
+     - 4.052 / 1.473
+     - 0.227 / 0.097
+     - 3.5, skew 0.6
+   * - clk_cfg
+     - 3.900 / 1.385
+     - 0.048 / 0.022
+     - 4.0 from clk_core's pin
+   * - clk_rx
+     - 3.585 / 1.318
+     - 0.106 / 0.041
+     - 3.5
+   * - clk_tx
+     - 3.405 / 1.266
+     - 0.252 / 0.108
+     - 3.5
+
+The run goes on to detailed routing, the timing ECO on sign-off's parasitics, the GDS, the views and
+sign-off; what it reached is in ``runs/index.rst``.

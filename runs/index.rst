@@ -247,6 +247,33 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - not counted
      - 3.68 (with macros)
+   * - 7409042 netlist, channels 40/40, screen probes (before b5537c7)
+     - placement, tree of f169cc7 and a five-iteration global route, five floorplan and screen variants (``routability.rst``)
+     - -0.177 placed (kept variant)
+     - not timed
+     - +0.048 placed
+     - 5,979 (kept) to 25,050
+     - not routed
+     - not counted
+     - 3.62 (with macros)
+   * - f2b48ba
+     - own clk_core tree, clk_rx and clk_tx delayed, func and shift repair (``closure.rst``)
+     - -0.116
+     - not timed
+     - -0.538 func, +0.097 shift
+     - not routed
+     - not routed
+     - not counted
+     - 3.67 (with macros)
+   * - f2b48ba
+     - global route, 15 iterations, then antenna repair
+     - -3.969 (routed estimate, no repair)
+     - not timed
+     - -1.679
+     - 3,891
+     - not routed
+     - not counted
+     - 3.67 (with macros)
 
 Records
 -------
@@ -258,8 +285,9 @@ Records
 * ``routing.rst``: the first global routing, which overflows over the SRAMs, and routing on the north stack.
 * ``floorplan.rst``: the probes that chose the north macro stack.
 * ``mutants.rst``: the surviving mutant and the full adders whose inputs are tied to 0.
+* ``routability.rst``: narrower channels and placement screens against the global route's overflow.
 * ``signoff.rst``: the first full sign-off run, on the routed layout, and ``make signoff`` from a clean checkout.
 * ``eco.rst``: the first trial of the timing ECO on the routed layout, with sign-off's parasitics.
 * ``synthesis_trim.rst``: the carry-save trees trimmed to their live columns and the hierarchy flattened.
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
-* ``closure.rst``: the first run of the trimmed netlist, which overflowed at global routing.
+* ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, and the second with the screened placement and the own tree.
