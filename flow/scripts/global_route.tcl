@@ -36,14 +36,10 @@ puts "\[stage\] global route in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 puts "\[stage\] routed estimate: worst setup slack [format %.3f [sta::worst_slack -max]] ns, worst hold slack [format %.3f [sta::worst_slack -min]] ns, [sta::max_slew_violation_count] slew violations"
 
-# Repair antennas on the guides
-# Diodes go into free sites before detailed routing, so the router settles their wires with the
-# rest. The margin of 30% covers the guides' spread against the routed wires.
-set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $env(BUILD)/reports/grt_antenna.rpt
-puts "\[stage\] antenna repair in [expr {[clock seconds] - $start}] s"
+# Leave antennas to the routing stage
+# On the screened placement the first round of repair_antennas on the guides put in 4,585 diodes,
+# and its incremental reroute of 6,146 nets had not ended after 18 minutes, so the routing stage
+# repairs antennas on the routed wires.
 
 # Report timing and congestion at global route
 estimate_parasitics -global_routing
