@@ -122,7 +122,7 @@ Second run on the trimmed netlist
 
 ``make signoff`` ran again on the trimmed netlist (RTL of commit 7409042) with the narrower channels
 and the three placement screens of ``runs/routability.rst`` and the tree of ``runs/clock_tree.rst``.
-The flow scripts are those of commit f2b48ba. The tree stage was run four times on the same placement
+The flow scripts are those of commit 15022de. The tree stage was run four times on the same placement
 while its balancing was mended, and global routing three times while its repairs were taken out, as
 below.
 
@@ -155,8 +155,9 @@ below.
    * - Global route on that tree
      - 3,891 overflow units after 15 iterations (9.07 m); routed estimate -3.969 ns setup,
        -1.679 ns hold, 3,381 slew violations. repair_timing had not ended its first pass after 15
-       minutes and was stopped; the stage now only repairs antennas (4,585 diodes and 625 jumpers in
-       the first round) before detailed routing
+       minutes and was stopped, and then repair_antennas (4,585 diodes and 625 jumpers in its first
+       round) had not ended its incremental reroute of 6,146 nets after 18 minutes. The stage now
+       only routes and reports, and detailed routing starts from its guides
 
 The clock check at ``4_cts.odb`` of the kept run:
 
