@@ -20,8 +20,8 @@ tree itself (`runs/clock_tree.rst`), delays clk_rx and clk_tx to clk_core's inse
 mode, repairs antennas at global routing and feeds the timing ECO into the sign-off chain. The first
 run of this netlist on its smaller derived outline overflowed at global routing (`runs/closure.rst`).
 Narrower channels in the macro stack and three placement screens over the congested regions
-(`runs/routability.rst`) took a global route of 15 iterations to 3,891 overflow units at commit
-f2b48ba, and that run was still in detailed routing when this README was written, so **no layout of
+(`runs/routability.rst`) took a global route of 15 iterations to 3,891 overflow units in the run of commit
+15022de, and that run was still in detailed routing when this README was written, so **no layout of
 the current commit has been routed**, and the routed and sign-off figures below are those of
 ce86593 and its earlier netlist.
 
@@ -56,7 +56,7 @@ commit 7409042: later RTL changes need a reason from a report, a review or a fai
 | Recovery and removal | met on every asynchronous reset pin | met in func at every corner; removal -0.657 ns in shift at ss on 2 pins (rst_n into the clk_cfg reset synchronizer) | sign-off `slack` | missed in shift |
 | Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | tree stage of f2b48ba at ss: clk_core 4.052 ns, clk_cfg 3.900 ns, clk_rx 3.585 ns, clk_tx 3.405 ns (ce86593 routed: clk_core 5.112 ns, clk_cfg 5.655 ns) | `scripts/clock_check.tcl` on `4_cts`, fitted wire values | missed on clk_core and, by 0.085 ns, clk_rx |
 | Clock skew | 0.6 ns per domain | tree stage of f2b48ba: clk_core 0.227 ns at ss and 0.097 ns at ff, the others 0.252 ns or less (ce86593 routed: clk_core 1.484 ns) | `scripts/clock_check.tcl` on `4_cts`, fitted wire values | met at the tree stage |
-| Routing | met1 to met4, no overflow, no violation | ce86593: no overflow, no router violation; f2b48ba: 3,891 overflow units after a 15-iteration global route, detailed routing not finished at this writing | `make repair`, sign-off `routing`; `runs/closure.rst` | missed on the current netlist |
+| Routing | met1 to met4, no overflow, no violation | ce86593: no overflow, no router violation; 15022de: 3,891 overflow units after a 15-iteration global route, detailed routing not finished at this writing | `make repair`, sign-off `routing`; `runs/closure.rst` | missed on the current netlist |
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS at 186.9 mW, fed at the 65 met5 pin shapes of each | sign-off `ir`, `power` | met, estimate |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off `lvs` | met |
 | DRC | none | clean (SRAMs as black boxes, density not checked) | sign-off `drc` | met |
