@@ -186,5 +186,19 @@ The clock check at ``4_cts.odb`` of the kept run:
      - 0.252 / 0.108
      - 3.5
 
-The run goes on to detailed routing, the timing ECO on sign-off's parasitics, the GDS, the views and
-sign-off; what it reached is in ``runs/index.rst``.
+Detailed routing started from the guides at 01:50 on 14 threads. The violations after each
+iteration of the routing stage were::
+
+   iteration 0   171,448
+   iteration 1   144,908
+   iteration 2   137,489
+   iteration 3    75,054
+   iteration 4    69,204 at 50% of the iteration, 73 minutes in
+
+Iteration 0 of the ce86593 layout, on a global route without overflow, ended far lower and its six
+iterations left 875. The run was still in its routing stage when this record was written, with the
+routing repair stage (20 more iterations), the timing ECO, the GDS, the views and sign-off after it,
+so no routed figure of this netlist stands yet. The 3,891 overflow units of the global route and
+the band's density after repair set the start: a second round of screens from this run's congestion
+map, and global-route layer adjustments that leave the detailed router room on met1 and met2, are
+the next steps.

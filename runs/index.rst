@@ -274,6 +274,15 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - not counted
      - 3.67 (with macros)
+   * - 15022de
+     - detailed routing, stopped by the end of the session in its fifth iteration
+     - not timed
+     - not timed
+     - not timed
+     - 3,891 at global routing
+     - 69,204 router violations (iteration 4 at 50%)
+     - not counted
+     - 3.67 (with macros)
 
 Records
 -------
