@@ -275,7 +275,7 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not counted
      - 3.67 (with macros)
    * - 15022de
-     - detailed routing, stopped by the end of the session in its fifth iteration
+     - detailed routing, in its fifth iteration when recorded (``closure.rst``)
      - not timed
      - not timed
      - not timed
