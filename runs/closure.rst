@@ -186,6 +186,17 @@ The clock check at ``4_cts.odb`` of the kept run:
      - 0.252 / 0.108
      - 3.5
 
+The global route of the kept run ended (``build/flow/logs/grt.log``)::
+
+   met1            453268        310676           68.54%             5 /  1 / 1079
+   met2            467422        311438           66.63%             1 /  4 / 936
+   met3            410597        263127           64.08%             4 /  1 / 1452
+   met4            254497         85670           33.66%             1 /  4 / 424
+   Total          1585784        970911           61.23%            11 / 10 / 3891
+
+``runs/placed.png`` draws this run's placement (``3_place.odb`` written out as DEF and drawn by
+``scripts/layout_picture.py``).
+
 Detailed routing started from the guides at 01:50 on 14 threads. The violations after each
 iteration of the routing stage were::
 

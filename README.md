@@ -27,6 +27,9 @@ ce86593 and its earlier netlist.
 
 ![Routed design of commit ce86593](runs/routed.png)
 
+The placement of the run of commit 15022de, with the narrower channels and the screened regions, is
+`runs/placed.png`.
+
 ## Targets and results
 
 Routed and sign-off figures come from `make signoff` on a clean checkout of commit ce86593
