@@ -35,7 +35,7 @@ CTS_INPUTS := flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/regio
 GRT_INPUTS := flow/scripts/global_route.tcl $(SETUP_INPUTS)
 ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
 REPAIR_INPUTS := flow/scripts/repair_route.tcl $(SETUP_INPUTS)
-ECO_INPUTS := flow/scripts/eco_load.tcl flow/scripts/eco_record.tcl flow/scripts/eco_repair.tcl \
+ECO_INPUTS := flow/scripts/eco_load.tcl flow/scripts/eco_record.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_clock.tcl \
 	flow/scripts/eco_route.tcl flow/scripts/spef_drop_nets.py signoff/baselard_pcp.toml \
 	constraints/baselard_pcp_func.sdc constraints/baselard_pcp_func_scan.sdc constraints/baselard_pcp_shift.sdc
 GDS_INPUTS := flow/scripts/gds.py
@@ -169,7 +169,7 @@ eco: repair
 	$(call stage,eco,$(BUILD)/stamps/repair,$(ECO_INPUTS),$(BUILD)/7_eco.odb,\
 	  echo "[stage] sign-off extraction of 6_2_route" && \
 	  signoff run signoff/baselard_pcp.toml --only parasitics -D stage=6_2_route -j $(NUM_CORES) --out $(BUILD)/eco/signoff && \
-	  for step in func_ss func_ff shift; do ECO_STEP=$$step $(OPENROAD) flow/scripts/eco_repair.tcl || exit 1; done && \
+	  for step in clock_tt func_ss func_ff shift; do ECO_STEP=$$step $(OPENROAD) flow/scripts/eco_repair.tcl || exit 1; done && \
 	  ROUTE_CORES=$(ROUTE_CORES) $(OPENROAD_ROUTE) flow/scripts/eco_route.tcl)
 
 # Hand-off views

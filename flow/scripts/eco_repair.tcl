@@ -1,8 +1,10 @@
 # Baselard-PCP timing ECO, one step
 #
 # Each step is a session of its own, on the database that the step before wrote:
-#   func_ss   the functional mode at the slow corner: slew, capacitance, setup and hold. It starts
-#             from the routed design and records it first.
+#   clock_tt  the functional mode at the typical corner: the slew at the register clock pins, which
+#             sign-off limits at tt (eco_clock.tcl). It starts from the routed design and records
+#             it first, and goes ahead of the data steps so that they time the repaired clocks.
+#   func_ss   the functional mode at the slow corner: slew, capacitance, setup and hold.
 #   func_ff   the functional mode at the fast corner: hold. It stands apart from the slow corner,
 #             since with both loaded the divided clock clk_cfg takes the slow corner's latency up
 #             to its divider at the fast corner too, and hold repair would answer misses that
@@ -17,13 +19,19 @@ set eco_step $env(ECO_STEP)
 set eco_dir $env(BUILD)/eco
 file mkdir $eco_dir
 switch $eco_step {
+    clock_tt {
+        set eco_mode func
+        set eco_corners {tt_025C_1v80}
+        set eco_input $env(BUILD)/6_2_route.odb
+        set eco_output $eco_dir/7_0_clock_tt.odb
+        # The record of the routed design is written again before anything changes
+        file delete -force $eco_dir/routed_record.txt
+    }
     func_ss {
         set eco_mode func
         set eco_corners {ss_100C_1v60}
-        set eco_input $env(BUILD)/6_2_route.odb
+        set eco_input $eco_dir/7_0_clock_tt.odb
         set eco_output $eco_dir/7_1_func_ss.odb
-        # The record of the routed design is written again before anything changes
-        file delete -force $eco_dir/routed_record.txt
     }
     func_ff {
         set eco_mode func
@@ -42,7 +50,7 @@ switch $eco_step {
     }
 }
 source $env(PROJECT_ROOT)/flow/scripts/eco_load.tcl
-if {$eco_step eq "func_ss"} {
+if {$eco_step eq "clock_tt"} {
     eco_write_record $eco_dir/routed_record.txt
 }
 eco_report "before repair"
@@ -55,16 +63,21 @@ foreach inst [$block getInsts] {
 
 # Repair
 set start [clock seconds]
-if {"ss_100C_1v60" in $eco_corners} {
-    repair_design
-    eco_report "after design repair"
+if {$eco_step eq "clock_tt"} {
+    source $env(PROJECT_ROOT)/flow/scripts/eco_clock.tcl
+    eco_report "after clock pin slew repair"
+} else {
+    if {"ss_100C_1v60" in $eco_corners} {
+        repair_design
+        eco_report "after design repair"
+    }
+    if {$eco_step eq "func_ss"} {
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100
+        eco_report "after setup repair"
+    }
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+    eco_report "after hold repair"
 }
-if {$eco_step eq "func_ss"} {
-    repair_timing -setup -setup_margin 0.1 -repair_tns 100
-    eco_report "after setup repair"
-}
-repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
-eco_report "after hold repair"
 puts "\[stage\] repair in [expr {[clock seconds] - $start}] s"
 
 # Legalize the new and resized cells only

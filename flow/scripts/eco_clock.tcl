@@ -1,0 +1,197 @@
+# Baselard-PCP timing ECO, clock pin slew
+#
+# Sourced by eco_repair.tcl in its clock_tt step, with the functional mode and the typical corner
+# loaded on sign-off's parasitics of the routed layout. Sign-off limits the slew at every register
+# clock pin to 150 ps at tt_025C_1v80, and the routed trees broke it on 1,523 pins (fourth run's
+# 6_final): leaf buffers of the clk_core tree, clkbuf_8 with 32 registers, came to 180 to 240 ps;
+# the tree builder's mixed groups, clkbuf_4 beside a clkinv_16 balance load, to 210 to 280 ps; and
+# clk_tx leaves that span the output FIFO, one of which also reaches the clk_tx reset synchronizer
+# a millimetre away (511 ps), are beyond any one driver. The clock gates' CLK pins are not register
+# clock pins and stay out of this step: the curve-table gates' source net reads 626 ps there.
+#
+# Each round finds the clock nets with a sink over the target, and upsizes each one's driver by one
+# step of its family. The wires stay as routed, so the extracted parasitics still hold and the
+# rounds go on in this session. A net whose driver is already the family's largest is split: each
+# cluster of its late sinks gets a clkbuf_16 of its own at the cluster's centre, added in the
+# database with its power pins left to the routing step's global_connect. A cluster that would take
+# every sink of its net is halved, since one buffer for them all would only add a stage. A split net's
+# wires no longer match the extraction, so it is not judged again in this session; the later steps
+# estimate it from the placement, and the routing step routes it.
+
+# Sign-off's limit is 150 ps; the margin allows for the rerouted leaves, whose wire the router may
+# lay differently.
+set clock_slew_target 0.135
+set clock_cluster_span 150.0
+
+# The register clock pins: every CLK pin except those of the clock gates, and the latches' gates
+proc clock_sink_pins {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical {*/CLK */GATE */GATE_N}] {
+        set cell [get_property [$pin instance] ref_name]
+        if {[string match {*__sdlclkp_*} $cell] || [string match {*__dlclkp_*} $cell]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# The next larger master of a cell's family, or "" at the largest
+proc clock_upsize_master {master_name} {
+    if {![regexp {^(sky130_fd_sc_hd__(?:clkbuf|clkinv|clkinvlp|buf|inv|sdlclkp|dlclkp|clkdlybuf4s50|mux2))_(\d+)$} \
+            $master_name -> family size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp "^${family}_(\\d+)\$" [$master getName] -> other] && $other > $size &&
+                ($best eq "" || $other < $best_size)} {
+                set best $master
+                set best_size $other
+            }
+        }
+    }
+    return $best
+}
+
+# Group pins into clusters no wider than the span, greedily by x then y
+proc clock_clusters {pins span} {
+    set located {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok x y
+        lappend located [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
+    }
+    set clusters {}
+    foreach item [lsort -real -index 0 $located] {
+        lassign $item x y pin
+        set placed 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            lassign [lindex $clusters $i] x0 y0 x1 y1 members
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {$nx1 - $nx0 + $ny1 - $ny0 <= $span} {
+                lset clusters $i [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend clusters [list $x $y $x $y [list $pin]]
+        }
+    }
+    return $clusters
+}
+
+# Halve a cluster across its longer side
+# A new buffer for every sink of a net would only add a stage in front of the same wire.
+proc clock_halves {cluster} {
+    lassign $cluster x0 y0 x1 y1 members
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+    set located {}
+    foreach pin $members {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        lappend located [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
+    }
+    set located [lsort -real -index $axis $located]
+    set half [expr {[llength $located] / 2}]
+    set halves {}
+    foreach part [list [lrange $located 0 [expr {$half - 1}]] [lrange $located $half end]] {
+        set xs [lmap item $part {lindex $item 0}]
+        set ys [lmap item $part {lindex $item 1}]
+        lappend halves [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] [lmap item $part {lindex $item 2}]]
+    }
+    return $halves
+}
+
+# Move the given sinks of a net onto a new clkbuf_16 at x y (um)
+# The netlist is edited in the database, since insert_buffer re-estimates the parasitics that the
+# extraction set (EST-0104). The new net has no parasitics in this session.
+proc clock_split {pins x y name} {
+    set block [ord::get_db_block]
+    set old [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+    set new [odb::dbNet_create $block $name]
+    $new setSigType CLOCK
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $new
+    }
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm X] connect $new
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+}
+
+proc repair_clock_pin_slew {} {
+    global clock_slew_target clock_cluster_span
+    set sinks [clock_sink_pins]
+    set split_nets [dict create]
+    set upsized 0
+    set split 0
+    for {set round 0} {$round < 6} {incr round} {
+        sta::worst_slack -max
+        set over [dict create]
+        set count 0
+        set worst 0.0
+        foreach pin $sinks {
+            set slew [get_property $pin slew_max]
+            if {$slew > $clock_slew_target} {
+                set net [get_full_name [get_nets -of_objects $pin]]
+                dict lappend over $net $pin
+                incr count
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        puts "\[stage\] clock pin slew round $round: $count sink pins over [format %.3f $clock_slew_target] ns\
+            on [dict size $over] nets (worst [format %.3f $worst] ns, split nets not judged)"
+        set changed 0
+        dict for {net pins} $over {
+            if {[dict exists $split_nets $net]} {
+                continue
+            }
+            set driver_pin [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+            if {$driver_pin eq ""} {
+                continue
+            }
+            set driver [sta::sta_to_db_inst [$driver_pin instance]]
+            set bigger [clock_upsize_master [[$driver getMaster] getName]]
+            if {$bigger ne ""} {
+                puts "\[stage\]   [$driver getName]: [[$driver getMaster] getName] to [$bigger getName]\
+                    ([llength $pins] sinks over on $net)"
+                $driver swapMaster $bigger
+                incr upsized
+                incr changed
+                continue
+            }
+            set clusters [clock_clusters $pins $clock_cluster_span]
+            set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
+            if {[llength $clusters] == 1 && [llength $pins] == $loads} {
+                set clusters [clock_halves [lindex $clusters 0]]
+            }
+            foreach cluster $clusters {
+                lassign $cluster x0 y0 x1 y1 members
+                set name eco_clock_split_$split
+                puts "\[stage\]   $net: clkbuf_16 $name for [llength $members] sinks at\
+                    ([format %.1f [expr {($x0 + $x1) / 2}]], [format %.1f [expr {($y0 + $y1) / 2}]]) um"
+                clock_split $members [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $name
+                dict set split_nets $net 1
+                dict set split_nets $name 1
+                incr split
+                incr changed
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "\[stage\] clock pin slew: $upsized drivers upsized, $split split buffers added"
+}
+
+repair_clock_pin_slew
