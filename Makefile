@@ -35,7 +35,7 @@ CTS_INPUTS := flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/regio
 GRT_INPUTS := flow/scripts/global_route.tcl $(SETUP_INPUTS)
 ROUTE_INPUTS := flow/scripts/route.tcl $(SETUP_INPUTS)
 REPAIR_INPUTS := flow/scripts/repair_route.tcl $(SETUP_INPUTS)
-ECO_INPUTS := flow/scripts/eco_load.tcl flow/scripts/eco_record.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_clock.tcl \
+ECO_INPUTS := flow/scripts/eco_load.tcl flow/scripts/eco_record.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_wires.tcl \
 	flow/scripts/eco_route.tcl flow/scripts/spef_drop_nets.py signoff/baselard_pcp.toml \
 	constraints/baselard_pcp_func.sdc constraints/baselard_pcp_func_scan.sdc constraints/baselard_pcp_shift.sdc
 GDS_INPUTS := flow/scripts/gds.py

@@ -56,37 +56,6 @@ proc clock_upsize_master {master_name} {
     return $best
 }
 
-# Group pins into clusters no wider than the span, greedily by x then y
-proc clock_clusters {pins span} {
-    set located {}
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        lassign [$iterm getAvgXY] ok x y
-        lappend located [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
-    }
-    set clusters {}
-    foreach item [lsort -real -index 0 $located] {
-        lassign $item x y pin
-        set placed 0
-        for {set i 0} {$i < [llength $clusters]} {incr i} {
-            lassign [lindex $clusters $i] x0 y0 x1 y1 members
-            set nx0 [expr {min($x0, $x)}]
-            set ny0 [expr {min($y0, $y)}]
-            set nx1 [expr {max($x1, $x)}]
-            set ny1 [expr {max($y1, $y)}]
-            if {$nx1 - $nx0 + $ny1 - $ny0 <= $span} {
-                lset clusters $i [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $pin]]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            lappend clusters [list $x $y $x $y [list $pin]]
-        }
-    }
-    return $clusters
-}
-
 # Halve a cluster across its longer side
 # A new buffer for every sink of a net would only add a stage in front of the same wire.
 proc clock_halves {cluster} {
@@ -170,7 +139,7 @@ proc repair_clock_pin_slew {} {
                 incr changed
                 continue
             }
-            set clusters [clock_clusters $pins $clock_cluster_span]
+            set clusters [eco_clusters $pins $clock_cluster_span]
             set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
             if {[llength $clusters] == 1 && [llength $pins] == $loads} {
                 set clusters [clock_halves [lindex $clusters 0]]

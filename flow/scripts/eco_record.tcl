@@ -81,3 +81,34 @@ proc eco_changes {record} {
     return [list $changed $dirty]
 }
 
+# Group timer pins into clusters whose box's half perimeter is at most span um, greedily by x
+# Returns {x0 y0 x1 y1 pins} for each cluster, in um.
+proc eco_clusters {pins span} {
+    set located {}
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok x y
+        lappend located [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $pin]
+    }
+    set clusters {}
+    foreach item [lsort -real -index 0 $located] {
+        lassign $item x y pin
+        set placed 0
+        for {set i 0} {$i < [llength $clusters]} {incr i} {
+            lassign [lindex $clusters $i] x0 y0 x1 y1 members
+            set nx0 [expr {min($x0, $x)}]
+            set ny0 [expr {min($y0, $y)}]
+            set nx1 [expr {max($x1, $x)}]
+            set ny1 [expr {max($y1, $y)}]
+            if {$nx1 - $nx0 + $ny1 - $ny0 <= $span} {
+                lset clusters $i [list $nx0 $ny0 $nx1 $ny1 [concat $members [list $pin]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend clusters [list $x $y $x $y [list $pin]]
+        }
+    }
+    return $clusters
+}

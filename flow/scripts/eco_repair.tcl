@@ -70,6 +70,9 @@ if {$eco_step eq "clock_tt"} {
     if {"ss_100C_1v60" in $eco_corners} {
         repair_design
         eco_report "after design repair"
+        source $env(PROJECT_ROOT)/flow/scripts/eco_wires.tcl
+        eco_split_long_wires
+        eco_report "after long-wire buffers"
     }
     if {$eco_step eq "func_ss"} {
         repair_timing -setup -setup_margin 0.1 -repair_tns 100
