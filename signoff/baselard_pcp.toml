@@ -34,6 +34,15 @@ lef = "build/flow/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["*/u_mem/addr0*", "*/u_mem/addr1*", "*/u_mem/din0*", "*/u_mem/wmask0*", "*/u_mem/csb0", "*/u_mem/csb1", "*/u_mem/web0"]
 reason = "the kit's SRAM view gives its inputs a 0.04 ns slew limit that no standard cell meets; the SDC's 1 ns limit applies there"
 
+# The clk_cfg divider flop, clocked apart from the other registers
+# It is clocked from the clk_core trunk, ahead of every leaf, so that clk_cfg reaches its registers
+# within 4.0 ns of clk_core's pin (the specification, Clock trees). In the shift mode it is a
+# link of a scan chain and so a port register, 3.3 ns ahead of their mean at ss; its shift paths are
+# timed for setup and hold like every other.
+[[timing.offset]]
+name = ["u_clock_divider/div_q*"]
+reason = "the clk_cfg divider flop is clocked from the clk_core trunk ahead of every leaf by design, so that clk_cfg reaches its registers within 4.0 ns of clk_core's pin; it is a port register only in the shift mode, as a link of a scan chain whose setup and hold are timed"
+
 # Standby acknowledge, sampled by the chip's clock controller on clk_core
 [[timing.port]]
 name = "stby_ack"
