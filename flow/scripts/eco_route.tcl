@@ -59,10 +59,11 @@ puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s,\
 
 # Repair antennas
 # Every cell is locked while the diodes go in, so that each diode takes a free site and nothing
-# else moves. The nets that gained a diode are routed again.
+# else moves. The nets that gained a diode are routed again. A rerouted net can take a new path
+# that breaks the rule again, so the repair goes round up to three times while the count falls.
 set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_before.rpt]
 puts "\[stage\] $antennas nets break the antenna rule after rerouting"
-if {$antennas > 0} {
+for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     set pins_before [dict create]
     foreach net [$block getNets] {
         dict set pins_before [$net getName] [eco_net_pins $net]
@@ -91,13 +92,19 @@ if {$antennas > 0} {
             lappend gained $net
         }
     }
-    puts "\[stage\] [llength $gained] nets gained diodes"
+    puts "\[stage\] antenna round $round: [llength $gained] nets gained diodes"
     reroute_nets $gained
     global_route -end_incremental
     set start [clock seconds]
     detailed_route {*}$route_args
-    puts "\[stage\] detailed route after antenna repair in [expr {[clock seconds] - $start}] s,\
+    puts "\[stage\] antenna round $round: detailed route in [expr {[clock seconds] - $start}] s,\
         [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left"
+    set before $antennas
+    set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_$round.rpt]
+    puts "\[stage\] antenna round $round: $antennas nets break the antenna rule"
+    if {[llength $gained] == 0 || $antennas >= $before} {
+        break
+    }
 }
 set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna.rpt]
 puts "\[stage\] $antennas nets break the antenna rule"
