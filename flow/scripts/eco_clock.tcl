@@ -163,4 +163,62 @@ proc repair_clock_pin_slew {} {
     puts "\[stage\] clock pin slew: $upsized drivers upsized, $split split buffers added"
 }
 
+# Repeat long clock wires
+# The trunk nets from the source buffers and a few group nets carry long wires with no repeater, and
+# on the fourth run's layout their far buffer inputs read 1.0 to 1.24 ns of slew at ss after the
+# data steps, over the 1 ns limit that sign-off applies to every pin. At tt that is about 0.65 ns,
+# so each clock net with a buffer or gate input over the wire target here gets a clkbuf_16 halfway
+# between its driver and each cluster of those late inputs, a cluster spanning up to 400 um.
+set clock_wire_target 0.55
+set clock_wire_span 400.0
+
+proc repeat_clock_wires {} {
+    global clock_wire_target clock_wire_span
+    sta::worst_slack -max
+    set over [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {__(clkbuf|clkinv|sdlclkp|dlclkp|mux2)_} $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "" || [get_property $pin slew_max] <= $clock_wire_target} {
+                continue
+            }
+            dict lappend over [$net getId] $pin
+        }
+    }
+    set block [ord::get_db_block]
+    set added 0
+    dict for {id pins} $over {
+        set net [odb::dbNet_getNet $block $id]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        foreach cluster [eco_clusters $pins $clock_wire_span] {
+            lassign $cluster x0 y0 x1 y1 members
+            set x [expr {([ord::dbu_to_microns $dx] + ($x0 + $x1) / 2) / 2}]
+            set y [expr {([ord::dbu_to_microns $dy] + ($y0 + $y1) / 2) / 2}]
+            set name eco_clock_repeater_$added
+            puts "\[stage\]   [$net getName]: $name for [llength $members] inputs at\
+                ([format %.1f $x], [format %.1f $y]) um"
+            clock_split $members $x $y $name
+            incr added
+        }
+    }
+    puts "\[stage\] long clock wires: [dict size $over] nets with inputs over\
+        [format %.2f $clock_wire_target] ns at tt, $added repeaters added"
+}
+
 repair_clock_pin_slew
+repeat_clock_wires
