@@ -1,8 +1,15 @@
-Timing ECO trial
-================
+Timing ECO
+==========
+
+This record holds two runs of the timing ECO: the first trial, on the layout of commit ce86593, and
+the run on the fourth run's layout (``closure.rst``, Fourth run), with the clock and long-wire steps
+that the trial's misses called for.
+
+First trial
+-----------
 
 What was run
-------------
+^^^^^^^^^^^^
 
 One trial of the timing ECO (``make eco``: ``flow/scripts/eco_repair.tcl`` in three steps, then
 ``flow/scripts/eco_route.tcl``) on the routed layout 6_2_route of commit ce86593, with sign-off's
@@ -25,7 +32,7 @@ sign-off's copy of the layout does; before that, 472 pins of the regamma table c
 parasitics and setup read -1.917 ns.
 
 Repair steps
-------------
+^^^^^^^^^^^^
 
 Worst setup and hold slack before and after each step, from the step's own timer:
 
@@ -49,7 +56,7 @@ In the shift step, the legalizer could not place a resized register between lock
 (DPL-0036), and ran again with every cell free.
 
 Routing step
-------------
+^^^^^^^^^^^^
 
 - 2,484 cells were new, resized or moved, and 6,141 nets lost their wires. The incremental global
   route gave them guides; detailed routing went from 38,789 violations to 0 in 2,527 s.
@@ -60,8 +67,8 @@ Routing step
 - After the fill, check_placement failed on the padding of 27 conb_1 cells, which the diodes had
   abutted, and the step stopped before writing 7_eco.odb.
 
-What comes next
----------------
+What came next
+^^^^^^^^^^^^^^
 
 - Pad conb_1 when the diodes are placed, as when the other cells are, and keep diodes out of the
   rows next to the tie cells.
@@ -70,3 +77,53 @@ What comes next
 - Find why repair_design leaves the carry chains and the u_aging_b inputs.
 - Then add the ECO to the sign-off chain (gds, views and the clock check on 7_eco) and judge it with
   ``signoff run -D stage=7_eco``.
+
+ECO on the fourth run's layout
+------------------------------
+
+What was run
+^^^^^^^^^^^^
+
+The timing ECO on 6_2_route of the fourth run (flow scripts of commit b1c5563 up to routing; 140
+router violations), with sign-off's extraction of that layout (``signoff run --only parasitics
+-D stage=6_2_route``). The repair steps are those of commit 8944c97: a new first step at tt for
+the clock pins (``flow/scripts/eco_clock.tcl``, without the wire repeaters that commit 0fcaee3
+added later), then func at ss with the new long-wire buffers (``flow/scripts/eco_wires.tcl``), func
+at ff and shift. The routing step is ``flow/scripts/eco_route.tcl`` of that commit, with one round of
+antenna repair (commit 4422b01 later made it up to three). Steps ran on 8 threads beside the routing
+stage of another run, stage by stage outside make.
+
+Repair steps
+^^^^^^^^^^^^
+
+Each step's own timer on sign-off's parasitics; nets that an earlier step changed are estimated
+from the placement.
+
+- clock_tt: 1,760 register clock pins over 135 ps at tt on 75 nets (worst 511 ps). Round 0
+  upsized 68 drivers (clkbuf_8 leaves to clkbuf_16, clkbuf_4 mixed groups to clkbuf_8) and put 16
+  split buffers on nets whose driver was already a clkbuf_16: three clk_tx leaves across the output
+  FIFO, one of which also reached the clk_tx reset synchronizer a millimetre away, a clk_rx leaf,
+  two degamma table leaves and a clk_cfg leaf. Round 1 found 165 pins on 9 nets (worst 166 ps):
+  it upsized 4 more drivers and halved five clk_core leaves of 32 registers that a clkbuf_16 could
+  not drive under the target (10 buffers). Round 2 found none. The clock gates' own CLK pins are
+  not register pins and were left. This step ran in the first attempt of this ECO, whose later
+  steps had no long-wire buffers and which was stopped in its routing step; this run took its
+  database.
+- func_ss: setup -1.770 ns and hold -0.365 ns before, as sign-off read 6_final (-1.770 ns, hold
+  -0.327 ns before the clock step). repair_design took slew misses over 1 ns from 3,323 to 178 and
+  capacitance misses from 62 to 4 (536 resized, 75 buffers). The long-wire step then put 472 buffers
+  on 351 nets with a load over 0.95 ns and moved the tie cell of u_demura_gain_odd's csb1; setup went
+  to -0.823 ns. Setup repair: +0.004 ns (89 resized, 3 buffers); hold repair: +0.136 ns (9 buffers).
+  The session's last count, 84 slew and 4 capacitance misses, still gives each split net's driver the
+  whole extracted wire.
+- func_ff: hold -0.045 to +0.100 ns at ff (9 buffers); setup +3.393 ns.
+- shift: hold -0.216 to +0.252 ns at ss and -0.122 to +0.100 ns at ff (271 buffers); 6 slew misses
+  left, all on clock nets with long wires and no repeater (clk_core_source_2 at its level-1 buffer,
+  1.237 ns; group 64 at the north SRAM clock buffers), which commit 0fcaee3's clock step repeats.
+
+Routing step
+^^^^^^^^^^^^
+
+- 1,732 cells were new, resized or moved and 3,828 nets lost their wires. Detailed routing went from
+  39,256 violations after its first iteration to 24 after twenty (3,674 s on 8 threads).
+- 1,333 nets broke the antenna rule; 1,506 nets gained diodes and were routed again.

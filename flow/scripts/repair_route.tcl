@@ -17,10 +17,14 @@ proc route_violations {path} {
 }
 
 # Go on routing from the first pass
-# The first pass stops after six iterations. The router here starts from its wires and works on
-# the violations left, with the fill taken out and put back afterwards.
+# The first pass stops after ten iterations. The router here starts from its wires and works on
+# the violations left, with the fill taken out and put back afterwards. It stops after five
+# iterations (about 70 minutes on the fourth run's layout, where iterations 11 to 15 took 1,076 to
+# 323 violations): the timing ECO's routing step routes the whole layout again for its changed
+# nets, and on the fourth run it took 140 violations and 3,828 rerouted nets to 24 in twenty
+# iterations (runs/eco.rst), so further iterations here buy little.
 remove_fillers
-set route_args [list -droute_end_iter 20 \
+set route_args [list -droute_end_iter 5 \
     -output_drc $env(BUILD)/reports/repair_route_drc.rpt -verbose 1]
 # Reroute nets whose pins lost their access
 # A second router pass on routed wires can stop with DRT-1231 when a pin has no access point left
