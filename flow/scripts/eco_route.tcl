@@ -57,17 +57,20 @@ detailed_route {*}$route_args
 puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s,\
     [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left"
 
+# Keep the routed database before the antenna repair
+write_db $eco_dir/7_4_routed.odb
+
 # Repair antennas
-# Every cell is locked while the diodes go in, so that each diode takes a free site and nothing
-# else moves. The nets that gained a diode are routed again. A rerouted net can take a new path
-# that breaks the rule again, so the repair goes round up to three times while the count falls.
+# repair_antennas on the routed layout, as the flow's own detailed-routing script runs it: it adds
+# diodes and gives their nets new guides, and the router then mends those nets from their wires. On
+# the fourth run's layout, taking the wires off the 1,506 nets that gained diodes and routing them
+# from scratch instead started the router at 146,304 violations. Every cell is locked while the
+# diodes go in, so that each diode takes a free site and nothing else moves, and the diodes alone
+# are then legalized off the tie cells' padding. A mended net can break the rule again, so the
+# repair goes round up to three times while the count falls.
 set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_before.rpt]
 puts "\[stage\] $antennas nets break the antenna rule after rerouting"
 for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [eco_net_pins $net]
-    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -75,26 +78,12 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
             lappend locked $inst
         }
     }
-    global_route -start_incremental
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
-
-    # Move the diodes off the tie cells' padding
-    # repair_antennas takes free sites without the conb_1 padding, which check_placement then
-    # fails, so the diodes alone are legalized again with every other cell still locked.
+    set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10]
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set gained {}
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net])} {
-            lappend gained $net
-        }
-    }
-    puts "\[stage\] antenna round $round: [llength $gained] nets gained diodes"
-    reroute_nets $gained
-    global_route -end_incremental
+    puts "\[stage\] antenna round $round: $diodes diodes"
     set start [clock seconds]
     detailed_route {*}$route_args
     puts "\[stage\] antenna round $round: detailed route in [expr {[clock seconds] - $start}] s,\
@@ -102,7 +91,7 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     set before $antennas
     set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_$round.rpt]
     puts "\[stage\] antenna round $round: $antennas nets break the antenna rule"
-    if {[llength $gained] == 0 || $antennas >= $before} {
+    if {$diodes == 0 || $antennas >= $before} {
         break
     }
 }
