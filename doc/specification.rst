@@ -319,6 +319,15 @@ clk_cfg's tree. Each SRAM is clocked through a clkbuf_8 beside the macro, hung o
 feeds the leaf of the SRAM's nearest register, so that the SRAM and that register see the same
 number of stages.
 
+After routing, the timing ECO's first step works on the clock nets with the routed parasitics at
+tt_025C_1v80. A net with a register clock pin over 135 ps of slew (sign-off's limit is 150 ps) gets
+its driver upsized by one size of its family; where the driver is already the largest, each cluster
+of the late registers gets a clkbuf_16 of its own, and a leaf whose registers would all go to one
+new buffer is halved instead. A clock net with a buffer or gate input over 0.55 ns (about 1 ns at
+ss) gets a clkbuf_16 halfway to each cluster of such inputs. These buffers change the leaves'
+insertion by tens of picoseconds and the repeated branches' by about one stage; the data steps of
+the ECO then repair setup and hold against the changed clocks.
+
 The insertion limits are 3.5 ns, and 4.0 ns for clk_cfg from clk_core's pin, with 0.6 ns of skew
 in each domain. At ss_100C_1v60 a clkbuf_16 stage takes 0.45 to 0.6 ns here, and the longest branch
 runs from the pin about 2.1 mm east, so clk_core's six stages from the port come to about 3.8 ns;

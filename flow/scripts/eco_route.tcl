@@ -62,12 +62,14 @@ write_db $eco_dir/7_4_routed.odb
 
 # Repair antennas
 # repair_antennas on the routed layout, as the flow's own detailed-routing script runs it: it adds
-# diodes and gives their nets new guides, and the router then mends those nets from their wires. On
-# the fourth run's layout, taking the wires off the 1,506 nets that gained diodes and routing them
-# from scratch instead started the router at 146,304 violations. Every cell is locked while the
-# diodes go in, so that each diode takes a free site and nothing else moves, and the diodes alone
-# are then legalized off the tie cells' padding. A mended net can break the rule again, so the
-# repair goes round up to three times while the count falls.
+# diodes and gives the changed nets new guides, and the router then routes them again. On the fourth
+# run's layout 1,333 nets broke the rule after the ECO's route, 3,420 diodes went in on 1,506 nets,
+# and the router's first iteration after them read 146,304 violations, the same as when this script
+# took those nets' wires off itself; its iterations then ran 20 minutes each at about 30,000 to
+# 40,000 violations on 8 threads, and neither run was let finish (runs/eco.rst). Every cell is
+# locked while the diodes go in, so that each diode takes a free site and nothing else moves, and
+# the diodes alone are then legalized off the tie cells' padding. A rerouted net can break the rule
+# again, so the repair goes round up to three times while the count falls.
 set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_before.rpt]
 puts "\[stage\] $antennas nets break the antenna rule after rerouting"
 for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {

@@ -80,8 +80,8 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make synth` | synthesis through OpenROAD-flow-scripts |
 | `make place` | floorplan, scan replacement, power grid, placement with scan stitching and setup repair |
 | `make report` | timing at ss_100C_1v60 and ff_n40C_1v95 after placement |
-| `make cts`, `make grt`, `make route`, `make gds` | clock trees, global routing, detailed routing, GDS |
-| `make eco` | timing ECO on the routed layout: sign-off extraction, repair in three sessions (func at ss, func at ff, shift) on sign-off's parasitics, then rerouting of the changed nets and antenna diodes; its `7_eco` database is what the GDS, the views, the clock check and sign-off take |
+| `make cts`, `make grt`, `make route`, `make repair`, `make gds` | clock trees, global routing, detailed routing (ten iterations), five more routing iterations in a session of their own, GDS |
+| `make eco` | timing ECO on the routed layout: sign-off extraction, then repair in four sessions on sign-off's parasitics (register clock pin slew and long clock wires at tt; func at ss with long-wire buffers; func at ff; shift), then rerouting of the changed nets and up to three rounds of antenna diodes; its `7_eco` database is what the GDS, the views, the clock check and sign-off take |
 | `make views` | LEF, Liberty, SPEF (calibre rules, as sign-off extracts) for each corner, netlist, SDC and pin order from the ECO's database |
 | `make check-floorplan` | utilization, keep-outs, orientations, pins, layers and scan chain balance |
 | `make check-scan`, `make check-clocks`, `make check-reset` | scan shift simulation, skew and insertion, four-state reset simulation |
