@@ -126,4 +126,18 @@ Routing step
 
 - 1,732 cells were new, resized or moved and 3,828 nets lost their wires. Detailed routing went from
   39,256 violations after its first iteration to 24 after twenty (3,674 s on 8 threads).
-- 1,333 nets broke the antenna rule; 1,506 nets gained diodes and were routed again.
+- 1,333 nets broke the antenna rule after that route, 1,609 of their 1,899 violating pin layers on
+  met3's side-area ratio (limit 400, worst near 1,700): long met3 runs into gates, which end on
+  met4 only after the gate's segment is etched.
+- With every cell locked, repair_antennas put 3,420 diodes on 1,506 nets. Those nets were then
+  routed again, and the router's first iteration read 146,304 violations. Its iterations then took
+  about 20 minutes each on 8 threads and fell slowly: 83,829, 76,060, 56,039, 44,003, 37,646,
+  33,449 and 30,990 after the eighth, about three hours in. A second copy of the routing step, with
+  repair_antennas run on the routed layout as the flow's own detailed-routing script runs it (no
+  wires taken off by the script), reached the same 146,304 after its first iteration. Both were
+  stopped: neither could end within the session, and the antenna repair's reroute has to change
+  before it can serve (see What comes next).
+- The routed database before the antenna repair (``eco/7_4_routed.odb``, which the routing step now
+  keeps) was filled and written as 7_eco by a scratch script (read, filler_placement, global_connect,
+  check_placement, write), and the GDS, the views and sign-off took it (below). It is the timing
+  ECO's layout with 24 router violations and the 1,333 antenna nets unrepaired.

@@ -80,12 +80,13 @@ proc clock_halves {cluster} {
 
 # Move the given sinks of a net onto a new clkbuf_16 at x y (um)
 # The netlist is edited in the database, since insert_buffer re-estimates the parasitics that the
-# extraction set (EST-0104). The new net has no parasitics in this session.
+# extraction set (EST-0104). The new net has no parasitics in this session. The net takes the
+# buffer's name with _net after it: a net and a cell of one name break the Verilog netlist.
 proc clock_split {pins x y name} {
     set block [ord::get_db_block]
     set old [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-    set new [odb::dbNet_create $block $name]
+    set new [odb::dbNet_create $block ${name}_net]
     $new setSigType CLOCK
     foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]

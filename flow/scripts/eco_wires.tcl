@@ -69,7 +69,7 @@ proc eco_split_long_wires {} {
             set by [expr {($dy + $cy) / 2}]
             set name eco_wire_${::eco_step}_$buffers
             set buffer [odb::dbInst_create $block $master $name]
-            set new [odb::dbNet_create $block $name]
+            set new [odb::dbNet_create $block ${name}_net]
             foreach pin $members {
                 set iterm [sta::sta_to_db_pin $pin]
                 $iterm disconnect
