@@ -113,9 +113,9 @@ reason = "test_mode bypasses the reset synchronizers, so the reset pins follow r
 # Scan chain ends
 [[crossing]]
 scheme = "other"
-from = ["u_output_fifo.*", "u_reset_tx.stage2"]
+from = ["u_output_fifo.*"]
 to = ["scan_out[7]"]
-reason = "the last chain ends on a clk_tx flop that the stitch picks by place (the write pointer's synchronizer at commit abd529c, the read pointer's bit 0 once the screens changed), always one of the output FIFO's read side or the clk_tx reset synchronizer's second stage, since the stitch keeps first stages off chain ends; scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
+reason = "the last chain ends on a clk_tx flop of the output FIFO's read side that the stitch picks by place (the write pointer's synchronizer at commit abd529c, the read pointer's bit 0 once the screens changed), since the stitch keeps first stages off chain ends; scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
 
 # FIFO pointers and handshakes
 [[crossing]]

@@ -27,35 +27,46 @@ proc route_violations {path} {
     return $count
 }
 
-# Take the wires off the given nets and give them to the incremental global router
-# Disconnecting and connecting one pin marks a net for the global router, which then routes it
-# again when the incremental round ends.
-proc reroute_nets {nets} {
+# Take the wires off the given nets
+proc unroute_nets {nets} {
     foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        set pins [$net getITerms]
-        if {[llength $pins]} {
-            set pin [lindex $pins 0]
-            $pin disconnect
-            $pin connect $net
-        }
     }
 }
 
+# Count the signal nets that have two pins or more and no wire
+proc open_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+            [$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Route the changed nets
+# Their wires come off, and a full global route gives every net new guides; the detailed router
+# keeps the wires that stand and routes the nets without. An incremental global route
+# (global_route -start_incremental and -end_incremental round the edits) in a session that reads its
+# database from a file gave no guides to the nets that the repair steps had made: on the fourth
+# run's ECO 1,037 nets stayed open, which only sign-off's routing check showed, and the nets whose
+# wires came off were routed along their old guides, towards loads that had moved (runs/eco.rst).
 lassign [eco_changes [eco_read_record $eco_dir/routed_record.txt]] changed dirty
 puts "\[stage\] [dict size $changed] new, resized or moved cells, [llength $dirty] nets to route again"
-global_route -start_incremental
-reroute_nets $dirty
-global_route -end_incremental -congestion_report_file $env(BUILD)/reports/eco_congestion.rpt
+unroute_nets $dirty
+global_route -congestion_iterations 15 -allow_congestion \
+    -congestion_report_file $env(BUILD)/reports/eco_congestion.rpt
+puts "\[stage\] [open_nets] nets without wires before detailed routing"
 set route_args [list -droute_end_iter 20 -output_drc $env(BUILD)/reports/eco_route_drc.rpt -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_args
 puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s,\
-    [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left"
+    [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left, [open_nets] nets without wires"
 
 # Keep the routed database before the antenna repair
 write_db $eco_dir/7_4_routed.odb
@@ -89,7 +100,7 @@ for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
     set start [clock seconds]
     detailed_route {*}$route_args
     puts "\[stage\] antenna round $round: detailed route in [expr {[clock seconds] - $start}] s,\
-        [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left"
+        [route_violations $env(BUILD)/reports/eco_route_drc.rpt] routing violations left, [open_nets] nets without wires"
     set before $antennas
     set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_$round.rpt]
     puts "\[stage\] antenna round $round: $antennas nets break the antenna rule"
