@@ -141,3 +141,84 @@ Routing step
   keeps) was filled and written as 7_eco by a scratch script (read, filler_placement, global_connect,
   check_placement, write), and the GDS, the views and sign-off took it (below). It is the timing
   ECO's layout with 24 router violations and the 1,333 antenna nets unrepaired.
+
+Sign-off of that layout
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/baselard_pcp.toml -j 13`` in a checkout of commit e34d188 with that 7_eco,
+its GDS and its views (views script of commit 37d4056, as on main), after its 500 new nets had been
+renamed (commit d9ebe1c; before that, the netlist read stopped on a net and a cell of one name).
+It ended ``SIGNOFF FAIL``: 21 checks passed; crossings and parasitics failed; routing, antenna,
+drc, lvs, slack, clocks, electrical, faults and record were open. The layout is drawn in
+``runs/routed_eco.png``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Verdict
+     - Figure and cause
+   * - routing, parasitics, lvs
+     - open, fail, open
+     - 1,037 of 121,748 signal nets open: every net that the repair steps made. The routing step's
+       incremental global route had given them no guides, so the router never routed them, and the
+       nets whose wires came off were routed along their old guides. 28 shorts on met1 to met3,
+       most of them one stress net (u_stress/u_aging_g/net4508) routed into the edge of
+       u_demura_gain_odd; LVS counts 49 wires at that macro's edge and one short. Commit 5b51d08
+       gives the changed nets new guides by a full global route: on the same database two router
+       iterations then left no net open.
+   * - slack
+     - open
+     - one item of 48: setup -1.595 ns at ss in func (67 of 29,815 endpoints, TNS -38.32 ns),
+       u_input_fifo/rd_bin[1] to itself through u_frame_ctrl's wire buffer, whose old-guided net
+       carries 649 fF to a split buffer with an open output (2.05 ns). Every hold item passes (worst
+       +0.057 ns), in both modes and at every corner, as do recovery and removal.
+   * - clocks
+     - open
+     - one item of 19: clk_tx's port registers in func at ss, 0.50011 ns from their mean against
+       0.5 ns (6 of 94), after the clock step split the clk_tx leaves. Clock pin slew at tt passes
+       (it read 510.9 ps on the fourth run's 6_final), and the divider flop, now listed under
+       timing offsets, no longer fails the shift mode's port-register limit.
+   * - electrical
+     - open
+     - slew over 1 ns on 191 pins at ss, 30 at tt and 14 at ff (3,323, 242 and 57 on 6_final), the
+       worst on the inputs of split buffers whose nets follow old guides; capacitance over on 8 pins
+       at ss (the degamma knot comparison, 702.7 fF against 599.7 fF) and 1 at tt.
+   * - antenna
+     - open
+     - 1,333 nets, as the routing step found before its antenna repair.
+   * - drc
+     - open
+     - one npc.2 at (2513.98, 507.54) um; nothing else (the SRAMs are black boxes).
+   * - crossings
+     - fail
+     - the scan_out[7] entry's second name, u_reset_tx.stage2, matched nothing; the entry names only
+       the output FIFO again (commit 5b51d08).
+   * - faults
+     - open
+     - five of six faults caught; the model check, which the Liberty fault needs, failed without
+       the fault on the open nets (no parasitics for 1,037 drivers).
+   * - record
+     - open
+     - runs/signoff.csv still holds ce86593's figures.
+
+The project's clock check on this layout with its views' SPEF (which lack the open nets): at ss
+clk_core 5.012 ns insertion and 1.572 ns skew, clk_cfg 4.735 ns and 0.352 ns, clk_rx 3.182 ns and
+0.115 ns, clk_tx 3.903 ns and 0.978 ns; at ff all within the limits (clk_core 1.809 ns, skew
+0.580 ns). Against the fourth run's 6_final, the split buffers on clk_tx's leaves and on the clk_cfg
+leaf added a stage to part of each tree: clk_tx's insertion rose by 0.47 ns and its skew by
+0.45 ns, and clk_cfg's by 0.29 ns. The model check failed at every corner on the open nets.
+
+What comes next
+^^^^^^^^^^^^^^^
+
+- Run the ECO again with the full global route (commit 5b51d08) on a routed database of the make
+  flow, and check that no net is open before the antenna repair.
+- The antenna repair's reroute is the ECO's longest part and did not end in two tries. 1,609 of the
+  1,899 violating pin layers are met3 side area: long met3 runs into gates. Cut them at the source
+  (diodes placed with the cells on long nets, or repair on the guides ahead of the routing stage's
+  detailed route) rather than after routing.
+- The clock step's splits cost clk_tx and clk_cfg a stage on part of their trees. Split leaves
+  should be balanced against their siblings, or the tree builder's leaves should be sized for the
+  routed load (at most about 16 registers on a clkbuf_16 leaf).

@@ -314,6 +314,29 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 162 router violations
      - not counted
      - not read
+   * - 8944c97 (ECO scripts) on the fourth run's 6_2_route
+     - timing ECO: clock step at tt, func at ss with long-wire buffers, func at ff, shift, routing
+       of the changed nets (3,674 s, 24 router violations); the antenna repair's reroute was
+       stopped; the routed database before it filled and judged by sign-off (``eco.rst``)
+     - -1.595 (sign-off; +0.004 in the ECO's own timer)
+     - -38.32 (sign-off)
+     - +0.057 (sign-off, every mode and corner)
+     - not run
+     - 1,037 open nets, 28 shorts; 1 npc.2 in DRC
+     - not counted
+     - 1.10 (sign-off)
+   * - 045421a to 5b51d08 (``make eco`` in a clean clone)
+     - ``make repair`` of 045421a: synthesis to the routing stage (10 iterations, 7,004 s, 1,076
+       violations) and the repair stage of 2190675 (5 iterations, 2,052 s, 847 violations), each
+       stage equal to the fourth run's where both ran; ``make eco`` of 5b51d08 started on it at the
+       end of the session, not finished
+     - -2.473 (routed estimate at global routing)
+     - not read
+     - not read
+     - 728 at global routing
+     - 847 router violations in 6_2_route
+     - 100,043 after synthesis
+     - not read
 
 Records
 -------
@@ -327,7 +350,7 @@ Records
 * ``mutants.rst``: the surviving mutant and the full adders whose inputs are tied to 0.
 * ``routability.rst``: narrower channels and placement screens against the global route's overflow.
 * ``signoff.rst``: the first full sign-off run, on the routed layout, and ``make signoff`` from a clean checkout.
-* ``eco.rst``: the first trial of the timing ECO on the routed layout, with sign-off's parasitics.
+* ``eco.rst``: the timing ECO: its first trial on the layout of ce86593, and its run on the fourth run's layout with the clock and long-wire steps, judged by sign-off before the antenna repair.
 * ``synthesis_trim.rst``: the carry-save trees trimmed to their live columns and the hierarchy flattened.
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.

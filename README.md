@@ -6,36 +6,37 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**. Its current netlist has been routed twice, and no layout of it has
-been through the timing ECO. The run of commit abd529c (`runs/closure.rst`, section Third run) placed
-it on a floorplan sized at 43% utilization with a buffer tree under each reset synchronizer, and its
-routing stage's database `6_final` (12,834 router violations) was judged by
-`signoff run -D stage=6_final` (`runs/signoff_6_final.rst`): SIGNOFF FAIL, with recovery and removal
-met at every corner in both modes, setup missed by 3.183 ns and hold by 0.760 ns at ss, the clock
-tree's insertion and slew over their limits, slew, capacitance and antenna misses left for the
-timing ECO, and the router's violations failing routing, DRC and LVS. The table gives that run's
-figures unless a row names the fourth run. Its worst setup path is a slew miss that the timing ECO
-repairs, and its clk_core insertion came from trunk nets detoured round the curve tables'
-congestion. The run of the flow scripts of commit b1c5563 (section Fourth run) screened the
-placement over the curve tables: global routing fell from 1,159 to 728 overflow units and detailed
-routing to 162 violations in twenty-one iterations. On that `6_final` clk_core's insertion is
-5.074 ns with 1.172 ns of skew at ss, and clk_cfg's 4.444 ns. `views/` holds its views, written by
-the views script of commit 37d4056, whose timing models agree with the block at every port and
-corner.
+The block is **not signed off**. Its latest layout is the fourth run's routed layout (flow scripts
+of commit b1c5563, placement screened over the curve tables) after the timing ECO of commit 8944c97,
+whose repair steps work on sign-off's own parasitics: a clock step at tt for the register clock
+pins, then func at ss with buffers on long routed wires, func at ff, and shift. Its routing step
+routed the changes to 24 violations, but its incremental global route had given the 1,037 nets that
+the repair steps made no guides, so they stayed open; the antenna repair's reroute did not end and
+was stopped. `signoff run` on that layout before the antenna repair (`runs/eco.rst`) ended SIGNOFF
+FAIL: every hold, recovery and removal item passes, clock pin slew passes, and the shift mode's
+port-register limit passes with the divider flop listed as clocked apart by design; setup misses by
+1.595 ns through a net routed along its old guide, slew misses on 191 pins at ss, clk_tx's port
+registers miss their 0.5 ns by 0.1 ps, and routing, LVS, parasitics and antennas fail on the open
+nets and 1,333 antenna nets. Commit 5b51d08 gives the changed nets new guides by a full global
+route, which in a scratch session left no net open. `views/` holds the views of the fourth run's
+`6_final` before the ECO (views script of commit 37d4056), whose timing models agree with the block
+at every port and corner.
 
-![Routing stage of commit abd529c](runs/routed.png)
+![ECO'd layout of the fourth run](runs/routed_eco.png)
 
-The fourth run's routed `6_final` is drawn in `runs/routed_fourth.png`.
+The fourth run's `6_final` before the ECO is drawn in `runs/routed_fourth.png`, and the third run's
+(commit abd529c) in `runs/routed.png`.
 
 ## Targets and results
 
-Routed and sign-off figures come from `signoff run -D stage=6_final` on the routing stage's database
-of the `make signoff` run of commit abd529c, and from the project's clock check on the same
-database with the views' calibre extraction. Rows that name the fourth run take its `6_final`
-(flow scripts of commit b1c5563, run stage by stage) and the model check on its views. Floorplan figures are from that run; the floorplan check's and the reset check's from
-the CI trial of commit 06fac74. Bench, mutant and coverage figures come from the same sign-off run.
-RTL is frozen at commit 7409042: later RTL changes need a reason from a report, a review or a failing
-test.
+Routed and sign-off figures come from `signoff run` on the ECO'd layout of the fourth run (ECO
+scripts of commit 8944c97 on the fourth run's `6_2_route`, judged before the antenna repair;
+`runs/eco.rst`), and from the project's clock check on it with its views' calibre extraction. Rows
+that name the fourth run's `6_final` take the layout before the ECO (flow scripts of commit b1c5563,
+run stage by stage) and the model check on its views. Floorplan figures are from that run; the
+floorplan check's and the reset check's from the CI trial of commit 06fac74. Bench, mutant, coverage
+and gate-level figures come from the sign-off run of the ECO'd layout. RTL is frozen at commit
+7409042: later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
@@ -49,24 +50,24 @@ test.
 | Starting utilization | 45% | 43.0% by the floorplan script, 42.9% by the floorplan check | `make check-floorplan` | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1, logic band 765.3 um | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
 | Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread, 3 lockup latches | `make check-floorplan` | balance met; the shift simulation has not run on this netlist |
-| Setup at ss_100C_1v60 | 0 ns | -3.183 ns, 267 of 29,815 endpoints; fourth run -1.770 ns, 225 endpoints | sign-off `slack` on `6_final`; fourth run `--only slack` | missed, no timing ECO yet |
-| Hold | 0 ns with 50 ps uncertainty, ss to ff | func -0.760 ns at ss (37 endpoints), -0.384 ns at ff (84); shift -0.760 ns at ss, output hold -0.005 ns at ff on 1 output; fourth run: func -0.327 ns at ss, -0.192 ns at ff, shift output hold -0.231 ns at ss on 34 outputs | sign-off `slack` on `6_final`; fourth run `--only slack` | missed, no timing ECO yet |
-| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes; recovery +2.715 ns at ss, removal +0.205 ns at ff in shift | sign-off `slack` on `6_final` | met |
-| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.763 ns, clk_cfg 3.971 ns, clk_rx 3.595 ns, clk_tx 3.400 ns | `scripts/clock_check.tcl` on `6_final` with its SPEF | missed on clk_core and clk_rx; clk_core's trunk nets were detoured round the curve tables' congestion (level-1 west net 2,843 um of wire for 905 um HPWL). Fourth run, routed: clk_core 5.074 ns, clk_cfg 4.444 ns, clk_rx 3.180 ns, clk_tx 3.433 ns; missed on clk_core and clk_cfg |
-| Clock skew | 0.6 ns per domain | clk_core 1.533 ns at ss, 0.570 ns at ff; the others 0.418 ns or less | same | missed on clk_core; fourth run, routed: clk_core 1.172 ns at ss, the others 0.530 ns or less |
-| Clock pin slew | 150 ps at tt | 279 ps, 1,667 of 12,270 pins; fourth run 510.9 ps, 1,523 pins | sign-off `clocks`; fourth run `--only clocks` | missed |
-| Routing | met1 to met4, no overflow, no violation | 965 overflow units at global routing; 12,834 router violations in `6_final` | `make route`, sign-off `routing` | missed; the routing repair took them to 1,096 in fourteen iterations and was stopped. Run of b1c5563's flow scripts with the curve tables screened: 728 overflow units, 162 router violations after twenty-one iterations (`runs/closure.rst`, Fourth run) |
+| Setup at ss_100C_1v60 | 0 ns | -1.595 ns, 67 of 29,815 endpoints (TNS -38.32 ns), through a net routed along its old guide; +0.004 ns in the ECO's own timer before routing; -1.770 ns on the fourth run's `6_final` | sign-off `slack` on the ECO'd layout | missed; the cause is the ECO routing step's guides (fixed in 5b51d08, not yet run to sign-off) |
+| Hold | 0 ns with 50 ps uncertainty, ss to ff | every item passes in both modes at every corner, worst +0.057 ns (func -0.327 ns at ss and shift output hold -0.231 ns on the fourth run's `6_final` before the ECO) | sign-off `slack` on the ECO'd layout | met on that layout |
+| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack` on the ECO'd layout | met |
+| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.012 ns, clk_cfg 4.735 ns, clk_rx 3.182 ns, clk_tx 3.903 ns (fourth run's `6_final`: 5.074, 4.444, 3.180, 3.433 ns) | `scripts/clock_check.tcl` on the ECO'd layout with its views' SPEF | missed on clk_core, clk_cfg and clk_tx; the ECO's clock step added a stage to part of the clk_tx and clk_cfg trees; clk_core's trunk has no planned repeaters (`runs/closure.rst`) |
+| Clock skew | 0.6 ns per domain | clk_core 1.572 ns, clk_tx 0.978 ns at ss; the others 0.352 ns or less; all within 0.6 ns at ff | same | missed on clk_core and clk_tx |
+| Clock pin slew | 150 ps at tt | passes (510.9 ps on 1,523 pins on the fourth run's `6_final` before the ECO's clock step) | sign-off `clocks` on the ECO'd layout | met on that layout; clk_tx's port registers miss their 0.5 ns spread by 0.1 ps there |
+| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,037 open nets and 28 shorts after the ECO's routing step | `make grt`, sign-off `routing` on the ECO'd layout | missed; the opens come from the ECO's incremental global route (fixed in 5b51d08; a scratch session then left no net open) |
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS at 190.59 mW | sign-off `ir`, `power` | met, estimate |
-| LVS | clean | 535 shorts, all at the router's violations (SRAMs as black boxes) | sign-off `lvs` | missed |
-| DRC | none | 1,782 m1.2, 610 m2.2 and smaller counts, at the router's violations | sign-off `drc` | missed |
-| Antennas | none | 1,385 nets | sign-off `antenna` | missed, no antenna repair yet |
-| Slew and capacitance | 1 ns; the Liberty limits | slew over on 4,004 pins at ss, capacitance on 87; fourth run 3,323 and 62 | sign-off `electrical`; fourth run `--only electrical` | missed, no repair after routing yet |
+| LVS | clean | 1,037 opens, 1 short and 49 wires at one SRAM's edge, from the open and old-guided nets (SRAMs as black boxes) | sign-off `lvs` on the ECO'd layout | missed |
+| DRC | none | one npc.2 | sign-off `drc` on the ECO'd layout | missed by one |
+| Antennas | none | 1,333 nets; the ECO's antenna reroute did not end in two tries (`runs/eco.rst`) | sign-off `antenna` on the ECO'd layout | missed |
+| Slew and capacitance | 1 ns; the Liberty limits | slew over on 191 pins at ss, 30 at tt, 14 at ff; capacitance on 8 at ss and 1 at tt (fourth run's `6_final`: 3,323 and 62 at ss) | sign-off `electrical` on the ECO'd layout | missed, mostly on nets routed along old guides |
 | Timing model against the block | every port within 3% of its clock's period | every port agrees at ss, tt and ff; at ss worst +0.333 ns against 0.727 ns (cfg_awvalid setup) and -0.223 ns against 0.364 ns (clk_core latency) | `scripts/model_check` on the views in `views/`, of the fourth run's `6_final` (views script of commit 37d4056) | met on that layout |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim` | met |
-| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl` | met |
-| Crossings, structure | every crossing listed and clean | pass (crossings once the scan chain's new last flop was named) | sign-off `crossings`, `structure` | met |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim` on the ECO'd layout | met |
+| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl` on the ECO'd layout | met |
+| Crossings, structure | every crossing listed and clean | structure passes; crossings failed on a scan-chain entry that named a flop no longer at the chain's end (entry corrected in 5b51d08) | sign-off `crossings`, `structure` on the ECO'd layout | open until the next run |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 06fac74) | met |
-| Deliberate faults | each caught by a check | 5 of 6 caught by sign-off; the Liberty fault (tx_valid arc removed) fails the model check, which passes on the same views without it, in project runs on the fourth run's views | sign-off `faults` of abd529c's `6_final`; `scripts/model_check` | open until sign-off's faults check runs on views built by the current script |
+| Deliberate faults | each caught by a check | 5 of 6 caught by sign-off; the Liberty fault's model check failed without the fault on the open nets; on the fourth run's `6_final` views the model check passes and fails with tx_valid's arc removed | sign-off `faults` on the ECO'd layout; `scripts/model_check` | open |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
