@@ -105,4 +105,4 @@ command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/integration.rst`: notes for the chip's top level
 - `runs/index.rst`: the table of runs and their records
-- `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`); those committed are of the routing stage's database `6_final` of commit abd529c
+- `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`); those committed are of the fourth run's `6_final`, before the timing ECO
