@@ -124,3 +124,38 @@ these offsets, and the setup repair at global routing works on the nearer figure
 
 Not checked: the hold figures of sign-off in this table, since sign-off's functional mode holds the
 scan inputs by case analysis and the flow leaves them free, so the two are not the same paths.
+
+Fourth run
+----------
+
+The fourth run (flow scripts of commit b1c5563, the curve tables screened; ``closure.rst``) and its
+timing ECO (``eco.rst``), worst setup slack at ss in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Database, parasitics
+     - Setup (ns)
+     - Note
+   * - 4_cts after repair, placement estimate with the fitted values
+     - -0.112
+     - the tree stage's own report
+   * - 5_1_grt, global-route estimate
+     - -2.473
+     - the global-route stage's own report
+   * - 6_final, sign-off
+     - -1.770
+     - ``signoff run --only slack,clocks,electrical``
+   * - 6_2_route, the ECO's timer on sign-off's SPEF
+     - -1.770
+     - equal to sign-off; hold -0.327 ns at ss, also equal
+   * - ECO'd layout, sign-off
+     - -1.595
+     - against +0.004 ns in the ECO's timer before routing; the difference lies in nets that the
+       ECO's routing step left open or routed along old guides, not in the extraction
+
+On the same layout the flow's timer, given sign-off's parasitics, reads what sign-off reads, so the
+ECO repairs the paths that sign-off judges. The tree stage stays 1.7 ns optimistic against the
+routed layout on this placement, where detours round the curve tables' congestion lengthen routed
+nets beyond their estimate; the ECO's long-wire step is there for that reason.
