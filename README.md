@@ -16,8 +16,9 @@ was stopped. `signoff run` on that layout before the antenna repair (`runs/eco.r
 FAIL: every hold, recovery and removal item passes, clock pin slew passes, and the shift mode's
 port-register limit passes with the divider flop listed as clocked apart by design; setup misses by
 1.595 ns through a net routed along its old guide, slew misses on 191 pins at ss, clk_tx's port
-registers miss their 0.5 ns by 0.1 ps, and routing, LVS, parasitics and antennas fail on the open
-nets and 1,333 antenna nets. Commit 5b51d08 gives the changed nets new guides by a full global
+registers miss their 0.5 ns by 0.1 ps, routing, LVS and antennas stay open and parasitics fails on
+the open nets and 1,333 antenna nets, and crossings failed on a scan-chain entry that named a flop no
+longer at the chain's end (corrected in 5b51d08). Commit 5b51d08 gives the changed nets new guides by a full global
 route, which in a scratch session left no net open. `views/` holds the views of the fourth run's
 `6_final` before the ECO (views script of commit 37d4056), whose timing models agree with the block
 at every port and corner.
