@@ -150,7 +150,7 @@ its GDS and its views (views script of commit 37d4056, as on main), after its 50
 renamed (commit d9ebe1c; before that, the netlist read stopped on a net and a cell of one name).
 It ended ``SIGNOFF FAIL``: 21 checks passed; crossings and parasitics failed; routing, antenna,
 drc, lvs, slack, clocks, electrical, faults and record were open. The layout is drawn in
-``runs/routed_eco.png``.
+``runs/routed_eco.png``, and the run's verdict lines and failing items stand in ``runs/signoff_eco_excerpt.txt``.
 
 .. list-table::
    :header-rows: 1
