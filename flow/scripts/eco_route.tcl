@@ -80,10 +80,19 @@ write_db $eco_dir/7_4_routed.odb
 # 40,000 violations on 8 threads, and neither run was let finish (runs/eco.rst). Every cell is
 # locked while the diodes go in, so that each diode takes a free site and nothing else moves, and
 # the diodes alone are then legalized off the tie cells' padding. A rerouted net can break the rule
-# again, so the repair goes round up to three times while the count falls.
+# again, so the repair goes round up to three times while the count falls. It runs only on a
+# residue of at most 100 nets: above that, the reroute after the diodes is the one that did not
+# converge in three hours, and the nets stay in the antenna report as a listed miss. Such counts are
+# for the guides, before detailed routing: here repair_antennas can't take that way, since it reads
+# wires, not guides, as soon as any net in the design has wires, so the nets that lost theirs are
+# not judged before the router has routed them.
 set antennas [check_antennas -report_file $env(BUILD)/reports/eco_antenna_before.rpt]
 puts "\[stage\] $antennas nets break the antenna rule after rerouting"
-for {set round 1} {$round <= 3 && $antennas > 0} {incr round} {
+set antenna_residue 100
+if {$antennas > $antenna_residue} {
+    puts "\[stage\] antenna repair skipped: $antennas nets is more than the residue of $antenna_residue that a reroute after diodes settles"
+}
+for {set round 1} {$round <= 3 && $antennas > 0 && $antennas <= $antenna_residue} {incr round} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
