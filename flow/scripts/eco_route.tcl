@@ -12,10 +12,16 @@ set block [ord::get_db_block]
 source $env(PROJECT_ROOT)/flow/scripts/eco_record.tcl
 file mkdir $env(BUILD)/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+
+# Route the changed nets on the capacity that the routed wires leave
+# The global router counts every routed wire against its capacity, so the layer adjustments of the
+# global-route stage, which hold room back for pin access and for wires not yet laid, would count
+# the routed design twice. With them, the changed nets of commit 6281eec's ECO (4,090) found 9,983
+# overflow units, 4,101 of them on edges with no capacity left, and the detailed router was at
+# 2,006 violations after 14 iterations (runs/eco.rst); with none, the same nets found 2,379.
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 remove_fillers
 
