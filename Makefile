@@ -53,7 +53,7 @@ all: report check-floorplan
 # $(1) stage, $(2) stamp before, $(3) inputs, $(4) output, $(5) command
 define stage
 	@mkdir -p $(BUILD)/stamps $(BUILD)/logs
-	@hash=$$( { cat $(2) /dev/null; for f in $(3); do echo "$$f"; cat "$$f"; done; } | sha256sum | cut -c1-32 ); \
+	@hash=$$( { cat $(2) /dev/null; for f in $(3); do echo "$${f#$(PROJECT_ROOT)/}"; cat "$$f"; done; } | sha256sum | cut -c1-32 ); \
 	if [ -f $(4) ] && [ "$$(cat $(BUILD)/stamps/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(notdir $(4))"; \
 	else \

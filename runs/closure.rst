@@ -662,6 +662,58 @@ about 50 minutes with ``[ERROR GRT-0232] Routing congestion too high``. The glob
 flow keeps leaves overflow (728 units), and the incremental reroute does not accept it. Antennas
 stay with the timing ECO's routing step.
 
+A second probe, on the content of commit 6281eec (the same placement and tree, rebuilt by ``make``),
+added ``-allow_congestion``, so that the incremental reroute keeps the overflow it cannot remove, as
+the global route itself does. ``global_route.tcl`` ran unchanged (172 s), and then
+``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion`` took
+104 s in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Round
+     - Nets over the rule (with the 30% margin)
+     - Jumpers
+     - Diodes
+     - Nets routed again
+   * - 1
+     - 2,163, then 1,619 after the jumpers
+     - 754 on 650 nets
+     - 5,251
+     - 5,867
+   * - 2
+     - 397, then 322
+     - 92 on 90 nets
+     - 1,357
+     - 1,126
+   * - 3
+     - 120, then 99
+     - 23 on 22 nets
+     - 484
+     - 241
+   * - 4
+     - 36
+     - 0
+     - 228
+     - 66
+   * - 5
+     - 18
+     - 0
+     - 122
+     - 23
+
+``check_antennas`` then found 5 nets over the rule on the guides, without the margin. The 7,442
+diodes took the estimated setup slack at global route from -2.473 ns to -2.605 ns and hold from
+-0.785 ns to -0.760 ns, and ``check_placement`` found no fault after the detailed placer had
+legalized them. This is the third way of repairing antennas that the project has
+tried, after diodes on the routed wires in the routing stage (ce86593: the reroute began at 55,004
+violations, ``runs/routing.rst``) and in the timing ECO with every cell locked (the fourth run:
+146,304, ``runs/eco.rst``). Its detailed routing, the routing stage at 8 threads on a scratch copy,
+reached 44,683 violations after iteration 3 and 19,403 after iteration 4 (the fourth run's routing
+stage: 41,061 after iteration 3) and was then cut off when the machine stopped; no antenna count
+after detailed routing exists for it, and the change is not in the flow.
+
 With the fault of ``tests/cases/faults/liberty_arc_removed.tcl`` planted in a copy of these views
 (tx_valid's clock-to-output arc cut from the ss model), the model check fails at ss with
 ``clock-to-output max tx_valid: no model figure (block 4.370)  FAIL`` and exits 1; tt and ff pass.
