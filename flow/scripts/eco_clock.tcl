@@ -12,11 +12,16 @@
 # Each round finds the clock nets with a sink over the target, and upsizes each one's driver by one
 # step of its family. The wires stay as routed, so the extracted parasitics still hold and the
 # rounds go on in this session. A net whose driver is already the family's largest is split: each
-# cluster of its late sinks gets a clkbuf_16 of its own at the cluster's centre, added in the
-# database with its power pins left to the routing step's global_connect. A cluster that would take
-# every sink of its net is halved, since one buffer for them all would only add a stage. A split net's
-# wires no longer match the extraction, so it is not judged again in this session; the later steps
-# estimate it from the placement, and the routing step routes it.
+# cluster of its late sinks gets a driver of its own at the cluster's centre, added in the database
+# with its power pins left to the routing step's global_connect. Where the driver is a buffer or an
+# inverter, the new driver is a copy of it beside it in the tree, on the same input net, so that the
+# moved sinks keep their number of stages; on the fourth run's ECO a clkbuf_16 put after the full
+# driver added a stage to part of clk_tx's leaves, whose port registers then spread 0.50011 ns
+# against sign-off's 0.5 ns, and its skew rose to 0.978 ns (runs/eco.rst). The original driver
+# keeps the sinks of the last cluster when the clusters would take them all. A clock gate's copy
+# would be a second latch, so behind a gate the new driver is still a clkbuf_16 after it. A split
+# net's wires no longer match the extraction, so it is not judged again in this session; the later
+# steps estimate it from the placement, and the routing step routes it.
 
 # Sign-off's limit is 150 ps; the margin allows for the rerouted leaves, whose wire the router may
 # lay differently.
@@ -99,6 +104,35 @@ proc clock_split {pins x y name} {
     $buffer setPlacementStatus PLACED
 }
 
+# Move the given sinks of a net onto a copy of its driver at x y (um)
+# The copy is of the driver's master, with its inputs on the driver's input nets, so that it stands
+# beside the driver at the same depth of the tree. The new net takes the copy's name with _net.
+proc clock_clone {pins driver x y name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set new [odb::dbNet_create $block ${name}_net]
+    $new setSigType CLOCK
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $new
+    }
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $new
+        }
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+}
+
+# Whether a split net's driver may be copied: a buffer or an inverter, not a clock gate
+proc clock_copyable {master_name} {
+    return [regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv)_\d+$} $master_name]
+}
+
 proc repair_clock_pin_slew {} {
     global clock_slew_target clock_cluster_span
     set sinks [clock_sink_pins]
@@ -145,12 +179,25 @@ proc repair_clock_pin_slew {} {
             if {[llength $clusters] == 1 && [llength $pins] == $loads} {
                 set clusters [clock_halves [lindex $clusters 0]]
             }
+            set copy [clock_copyable [[$driver getMaster] getName]]
+            if {$copy && [llength $pins] == $loads} {
+                # The original driver keeps the last cluster
+                set clusters [lrange $clusters 0 end-1]
+            }
             foreach cluster $clusters {
                 lassign $cluster x0 y0 x1 y1 members
                 set name eco_clock_split_$split
-                puts "\[stage\]   $net: clkbuf_16 $name for [llength $members] sinks at\
-                    ([format %.1f [expr {($x0 + $x1) / 2}]], [format %.1f [expr {($y0 + $y1) / 2}]]) um"
-                clock_split $members [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $name
+                set x [expr {($x0 + $x1) / 2}]
+                set y [expr {($y0 + $y1) / 2}]
+                if {$copy} {
+                    puts "\[stage\]   $net: copy $name of [$driver getName] ([[$driver getMaster] getName])\
+                        for [llength $members] sinks at ([format %.1f $x], [format %.1f $y]) um"
+                    clock_clone $members $driver $x $y $name
+                } else {
+                    puts "\[stage\]   $net: clkbuf_16 $name after [$driver getName] for [llength $members]\
+                        sinks at ([format %.1f $x], [format %.1f $y]) um"
+                    clock_split $members $x $y $name
+                }
                 dict set split_nets $net 1
                 dict set split_nets $name 1
                 incr split
