@@ -61,6 +61,45 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [eco_cell_state $inst]
 }
 
+# Mend the hold misses that hold repair leaves on scan-data pins
+# repair_timing -hold can leave an endpoint with no buffer (RSZ-0064): in the make flow's ECO the
+# func_ff step left u_bridge/host_ack_rdata[3]'s SCD pin at -0.014 ns (runs/eco.rst). Each scan-data
+# pin still under 0 ns of hold gets a delay cell in front of it, placed at the pin and legalized with
+# the other new cells. Only scan-data pins are mended: their paths are one flop to the next in a
+# chain, whose setup has the whole period to spare, while a functional data pin's setup would need
+# to be weighed at the slow corner.
+proc eco_mend_hold {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__dlygate4sd3_1]
+    set mended 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max 0.0 -sort_by_slack] {
+        set pin [$path_end pin]
+        set name [get_full_name $pin]
+        if {![string match */SCD $name]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set old [$iterm getNet]
+        set cell_name eco_hold_mend_${::eco_step}_$mended
+        set cell [odb::dbInst_create $block $master $cell_name]
+        set new [odb::dbNet_create $block ${cell_name}_net]
+        $iterm disconnect
+        $iterm connect $new
+        [$cell findITerm A] connect $old
+        [$cell findITerm X] connect $new
+        lassign [$iterm getAvgXY] ok x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        puts "\[stage\]   $name: [format %.3f [expr {[$path_end slack] * 1e9}]] ns of hold, delay cell $cell_name"
+        incr mended
+    }
+    puts "\[stage\] $mended scan-data pins mended with a delay cell"
+    if {$mended > 0} {
+        eco_report "after mending"
+    }
+}
+
 # Repair
 set start [clock seconds]
 if {$eco_step eq "clock_tt"} {
@@ -80,6 +119,7 @@ if {$eco_step eq "clock_tt"} {
     }
     repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
     eco_report "after hold repair"
+    eco_mend_hold
 }
 puts "\[stage\] repair in [expr {[clock seconds] - $start}] s"
 
