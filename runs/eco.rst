@@ -222,3 +222,47 @@ What comes next
 - The clock step's splits cost clk_tx and clk_cfg a stage on part of their trees. Split leaves
   should be balanced against their siblings, or the tree builder's leaves should be sized for the
   routed load (at most about 16 registers on a clkbuf_16 leaf).
+
+ECO in the make flow
+--------------------
+
+Routing the changed nets
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco`` on the routing stage's database of a clean clone (flow scripts of commit a6680a9, ECO
+scripts with the full global route of commit 5b51d08) repeated the repair steps of the fourth run's
+ECO: the clock step upsized 72 drivers, put 26 split buffers after full drivers and 12 repeaters on
+long clock wires; func at ss went from -2.517 ns to -1.771 ns of setup after design repair, to
+-1.596 ns after 467 buffers on 349 long wires, and to -0.047 ns after setup repair (one endpoint in
+u_white), with hold at +0.112 ns; func at ff took hold from -0.120 ns to -0.014 ns (RSZ-0064 on one
+scan-data pin, which hold repair does not buffer); shift ended at +0.382 ns of hold at ss and
++0.101 ns at ff. 1,846 cells were new, resized or moved, and 4,090 nets lost their wires.
+
+Its routing step gave every net new guides by a full global route with the routing stage's layer
+adjustments, and the detailed router then converged slowly: 57,950 violations after the first
+iteration, 4,424 after about the sixth, 2,695 after the tenth and 1,900 after the fifteenth, its
+later iterations 13 to 32 minutes each on 14 threads, where the fourth run's ECO, whose unchanged
+nets kept the guides that they had been routed in, had gone from 39,256 to 24 in 3,674 s. A machine
+stop ended the run there. A global route of the same 4,090 nets on 7_3_shift in a scratch session
+found 9,983 overflow units with the stage's adjustments (4,101 on edges with no capacity left) and
+2,379 with none, since the routed wires already count against the capacity (commit f05e0e3); the
+detailed route with no adjustments read 60,747 violations after its first iteration and was ended by
+the next machine stop.
+
+Two ways of routing only the changed nets were then tried in scratch sessions on the routing stage's
+guides (``5_1_grt`` of commit 2dbac72), with one buffer added to a routed net in an earlier session,
+as the repair steps add theirs:
+
+- ``global_route -start_incremental``, the buffer moved one site and back, ``global_route
+  -end_incremental``: the router reported ``rerouting 0 nets`` and the buffer's new net got no
+  guides. The incremental route knows only the edits made in its own session after a global route,
+  which is why the fourth run's ECO left 1,037 nets open and routed the others along old guides.
+- ``grt::add_net_to_route`` for the new net and the net that it split, then ``global_route``: the
+  router routed those two nets alone ("Routed nets: 2"), both got guides, and a net that was not
+  named kept its own.
+
+On the routing stage's routed database (``6_final`` of commit 2dbac72, 1,076 router violations) the
+second way, with the wires of 384 nets taken off and the layer adjustments at zero, gave all 384
+guides (47,251 um, 15 overflow units on the edges that the routed wires fill) and left the guides
+of a net not named as they were. The routing step now routes the changed nets and every net
+without wires this way, and every other net keeps its wires and its guides.

@@ -56,16 +56,34 @@ proc open_nets {} {
 }
 
 # Route the changed nets
-# Their wires come off, and a full global route gives every net new guides; the detailed router
-# keeps the wires that stand and routes the nets without. An incremental global route
-# (global_route -start_incremental and -end_incremental round the edits) in a session that reads its
-# database from a file gave no guides to the nets that the repair steps had made: on the fourth
-# run's ECO 1,037 nets stayed open, which only sign-off's routing check showed, and the nets whose
-# wires came off were routed along their old guides, towards loads that had moved (runs/eco.rst).
+# Their wires come off, and the global router routes them alone (grt::add_net_to_route), on the
+# capacity that the routed wires leave; every other net keeps its wires and the guides that it was
+# routed in. An incremental global route (global_route -start_incremental and -end_incremental
+# round the edits) in a session that reads its database from a file rerouted nothing: on the
+# fourth run's ECO 1,037 new nets stayed open, which only sign-off's routing check showed, and the
+# nets whose wires came off were routed along their old guides, towards loads that had moved
+# (runs/eco.rst); a scratch session on the routing stage's guides showed why, since the end of the
+# incremental route found no net to route after a cell of a new net had moved. A full global route
+# gave every net new guides, and the detailed router, whose unchanged nets then lay outside their
+# guides, was at 1,900 violations after 15 iterations and two and a half hours (runs/eco.rst).
 lassign [eco_changes [eco_read_record $eco_dir/routed_record.txt]] changed dirty
-puts "\[stage\] [dict size $changed] new, resized or moved cells, [llength $dirty] nets to route again"
 unroute_nets $dirty
-global_route -congestion_iterations 15 -allow_congestion \
+set to_route [dict create]
+foreach net $dirty {
+    dict set to_route [$net getName] $net
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [$net getWire] eq "NULL"} {
+        dict set to_route [$net getName] $net
+    }
+}
+foreach net [dict values $to_route] {
+    grt::add_net_to_route $net
+}
+puts "\[stage\] [dict size $changed] new, resized or moved cells, [llength $dirty] nets to route again,\
+    [dict size $to_route] nets given to the global router"
+global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $env(BUILD)/reports/eco_congestion.rpt
 puts "\[stage\] [open_nets] nets without wires before detailed routing"
 set route_args [list -droute_end_iter 20 -output_drc $env(BUILD)/reports/eco_route_drc.rpt -verbose 1]
