@@ -86,7 +86,12 @@ puts "\[stage\] [dict size $changed] new, resized or moved cells, [llength $dirt
 global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $env(BUILD)/reports/eco_congestion.rpt
 puts "\[stage\] [open_nets] nets without wires before detailed routing"
-set route_args [list -droute_end_iter 20 -output_drc $env(BUILD)/reports/eco_route_drc.rpt -verbose 1]
+# The router stops after iteration 9. In the release run, with the changed nets routed alone, its
+# counts fell from 59,567 after iteration 0 to 1,350 after iteration 9 in about 43 minutes on 14
+# threads, and iteration 10 had not ended after 15 more (runs/eco.rst), as the full global route's
+# later iterations had taken 13 to 32 minutes each near 2,000 violations. The violations left are
+# listed by sign-off's routing check.
+set route_args [list -droute_end_iter 9 -output_drc $env(BUILD)/reports/eco_route_drc.rpt -verbose 1]
 set start [clock seconds]
 detailed_route {*}$route_args
 puts "\[stage\] detailed route in [expr {[clock seconds] - $start}] s,\
