@@ -13,12 +13,10 @@ Views
 
 ``make views`` writes the hand-off views into ``build/flow/views`` from the timing ECO's database
 ``7_eco``, in one OpenROAD session per corner (``flow/scripts/views.tcl``), and ``make gds`` writes
-``build/flow/7_eco.gds`` (``flow/scripts/gds.py``). The timing ECO has not yet finished on any layout
-(run record Timing ECO trial). The views of the current netlist were written by the same script from
-the routing stage's database ``6_final`` of commit abd529c (run record Third run: taller band and
-reset trees), and the LEF, the Liberty models, the SDC files and the pin order of that run are
-committed under ``views/``. Each file begins with a line that names its generator. The table gives
-what the hand-off holds.
+``build/flow/7_eco.gds`` (``flow/scripts/gds.py``). The LEF, the Liberty models, the SDC files and
+the pin order of the release run (``make signoff`` on a clean checkout of commit a19b540, run record
+Timing ECO, section The release run's ECO) are committed under ``views/``. Each file begins with a
+line that names its generator. The table gives what the hand-off holds.
 
 .. list-table::
    :header-rows: 1
@@ -178,34 +176,36 @@ below.
      - Limit (ns)
      - State
    * - clk_core
-     - 5.763 / 2.061
-     - 1.533 / 0.570
+     - 5.520 / 1.999
+     - 1.864 / 0.678
      - 3.5
-     - 2.263 ns over at ss, skew over its 0.6 ns limit
+     - 2.020 ns over at ss; skew over its 0.6 ns limit at ss and ff
    * - clk_cfg
-     - 3.971 / 1.402
-     - 0.045 / 0.020
+     - 4.596 / 1.607
+     - 0.187 / 0.067
      - 4.0 from clk_core's pin
-     - met
+     - 0.596 ns over at ss
    * - clk_rx
-     - 3.595 / 1.330
-     - 0.418 / 0.159
-     - 3.5
-     - 0.095 ns over at ss
-   * - clk_tx
-     - 3.400 / 1.259
-     - 0.279 / 0.116
+     - 3.240 / 1.198
+     - 0.595 / 0.238
      - 3.5
      - met
+   * - clk_tx
+     - 3.547 / 1.282
+     - 0.542 / 0.183
+     - 3.5
+     - 0.047 ns over at ss
 
-These figures are from the project's clock check on the routing stage's database ``6_final`` of
-commit abd529c, with the calibre extraction that the views carry (run record Third run: taller band
-and reset trees). That layout still has router violations, and the timing ECO has not run on it. No
-figure has been recorded at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards
-clk_core's insertion, so that one test clock serves all four trees in scan shift. The timing model
-of ss gives clk_core 5.188 ns from its pin to the latest sink. With the assumed driver in front of
-the pin the model check measures 5.504 ns against the block's 5.760 ns, and the difference is the 5%
-derate that the model leaves out.
+These figures are from the project's clock check (``make check-clocks``) on the release run's
+``7_eco``, with the calibre extraction that the views carry (run record Timing ECO, section The
+release run's ECO). The check reads the views' SPEF, in which the clock nets that the tree builder
+named with a slash (the curve-table leaves, such as
+``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) are not found when it is read back
+(OpenSTA warning 1650), so those leaves are timed without their wires and their figures are
+optimistic; sign-off's own extraction names them as its copy of the layout does. No figure has been
+recorded at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards clk_core's
+insertion, so that one test clock serves all four trees in scan shift. Each timing model carries
+its corner's clock latency at every clock pin, and ``make check-model`` compares it with the block.
 
 clk_cfg is clk_core divided by two inside the block. The divider flop is clocked from the clk_core
 trunk at the pin and feeds a clock mux, which bypasses it in test mode. The divided clock itself is
@@ -215,8 +215,9 @@ Clock the master from clk_cfg. It then runs in phase with the slave and stops wi
 clk_cfg rises at every second rising edge of clk_core, is low while the core is in reset and starts
 two clk_core edges after rst_n rises (interface page, section Resets). The specification plans the
 pin to be fed from a leaf of the clk_cfg tree balanced with the AXI4-Lite port registers. On the
-views of ``6_final`` of commit abd529c the clk_cfg pin rises 2.798 ns after the rising edge at
-clk_core's pin at ss and 0.932 ns at ff, without derate and with a 10 fF load. In scan shift the
+views of the release run's ``7_eco`` the clk_cfg pin rises 3.455 ns after the rising edge at
+clk_core's pin at ss, 1.826 ns at tt and 1.175 ns at ff, without derate and with a 10 fF load
+(``flow/scripts/views.tcl``'s log). In scan shift the
 divider is bypassed and the pin carries the test clock.
 
 In the timing models the clk_cfg pin is an inout clock pin with one arc from the rising edge of
@@ -481,8 +482,8 @@ Power
 -----
 
 The block has one supply, VDD, returned on VSS, both on the met5 pins. The figures below come from
-sign-off's ``power`` and ``ir`` checks on the routing stage's database ``6_final`` of commit abd529c
-(run record Sign-off of the routing stage's database). The power is that of the workload simulated
+sign-off's ``power`` and ``ir`` checks on the release run's ``7_eco`` (run record Timing ECO, section
+The release run's ECO). The power is that of the workload simulated
 on the final netlist with its parasitics, at ss_100C_1v60, with 8 mW charged to each SRAM macro. It
 rests on the SRAM's typical-only model and leaves out glitch power, so the figures are estimates.
 
@@ -495,7 +496,7 @@ rests on the SRAM's typical-only model and leaves out glitch power, so the figur
      - Static drop in the block (estimate)
      - Share of the 3% left to your grid, down to the met5 pins
    * - VDD
-     - 190.59 mW, about 119 mA at 1.60 V
+     - 192 mW, about 120 mA at 1.60 V
      - 0.08% (about 1.3 mV)
      - 2.92% (about 46.7 mV)
    * - VSS
@@ -514,23 +515,23 @@ switching and leakage power is not recorded.
 Known limits
 ------------
 
-The block is not signed off. The figures here come from the routing stage's database of commit
-abd529c (run records Third run: taller band and reset trees, and Sign-off of the routing stage's
-database). These open items affect integration.
+The block is not signed off. The figures here come from the release run's ``7_eco`` (``make
+signoff`` of commit c50a065; run record Timing ECO, section The release run's ECO), whose sign-off
+verdict and open items are in the README and in the release note (``doc/release_1.0.rst``). These
+open items affect integration.
 
-* The layout still has router violations (12,834 in ``6_final``), so sign-off's routing, DRC and LVS
-  checks fail, and the timing ECO, which repairs setup, hold, slew and antennas on sign-off's
-  parasitics, has not run on it. Setup misses by 3.183 ns at ss inside the block, and hold by
-  0.760 ns at ss and 0.384 ns at ff. Recovery and removal are met at every corner in both modes.
-* The timing models' clk_cfg pin, AXI4-Lite arcs and asynchronous inputs are written by the views
-  script round the limits of ``write_timing_model`` (section Views). On the views of ``6_final``
-  every port's figure agrees with the block within 3% of its clock's period at ss, tt and ff. The
-  largest difference is 0.298 ns against a limit of 0.375 ns, in tx_ready's setup at ss, and
-  clk_core's insertion at ss differs by 0.256 ns. The models leave out the 5% derates and hold the
-  AXI4-Lite arcs for a 10 fF load on the clk_cfg pin.
-* clk_core's insertion is 5.763 ns at ss against the 3.5 ns that the port budgets assume, and its
-  skew 1.533 ns; clk_rx's insertion is 3.595 ns. Clock pin slew reaches 279 ps at tt.
-* 1,385 nets break the antenna rule, and slew exceeds 1 ns on 4,004 pins at ss.
+* The timing ECO's detailed route stops after iteration 9 with 1,350 router violations; sign-off
+  counts 1,277 rule violations and 329 shorts, most below the degamma tables and at the aging-gain
+  SRAM. Sign-off's routing, DRC and LVS checks judge them.
+* Setup misses by 1.804 ns at ss inside the block, and hold by 0.743 ns at ss and 0.360 ns at ff on
+  scan-data pins in u_white. Recovery and removal are met at every corner in both modes. Slew
+  exceeds 1 ns on 1,075 pins at ss.
+* clk_core's insertion is 5.520 ns at ss against the 3.5 ns that the port budgets assume, and its
+  skew 1.864 ns; clk_cfg's insertion is 4.596 ns against 4.0 ns and clk_tx's 3.547 ns. Clock pin
+  slew reaches 160.9 ps at tt.
+* 1,316 nets break the antenna rule.
+* The views' SPEF does not read back the clock nets whose names hold a slash (section Clocks), so
+  the clock check and the model check time those leaves without their wires.
 * Sign-off DRC and LVS ran with the SRAMs as black boxes and without the density check, so your
   chip-level DRC and LVS are the first to include the SRAM layout.
 * The SRAMs have a typical Liberty only, used at every corner with a 10% derate on their timing.

@@ -266,3 +266,72 @@ second way, with the wires of 384 nets taken off and the layer adjustments at ze
 guides (47,251 um, 15 overflow units on the edges that the routed wires fill) and left the guides
 of a net not named as they were. The routing step now routes the changed nets and every net
 without wires this way, and every other net keeps its wires and its guides.
+
+The release run's ECO
+^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` on a clean clone of commit a19b540 (7 threads a stage, 14 for detailed routing,
+its repair and the ECO's routing step). Every stage up to the routing repair repeated the fourth
+run's figures: 152,720 router violations after the first iteration, 41,061 after the fourth and
+1,076 after the last (iteration 10) in the routing stage (6,566 s), 847 after the repair stage (826 s). The
+ECO's steps, each on sign-off's parasitics of 6_2_route:
+
+- clock_tt: 1,760 register clock pins over 135 ps at tt on 75 nets (worst 511 ps), then 165 on 9
+  nets (166 ps), then none. 72 drivers upsized; 18 clusters moved to copies of their full leaf
+  driver on the driver's input net, so at the same depth of the tree (three clk_tx leaves across
+  the output FIFO, two degamma table leaves, a clk_rx leaf, a clk_cfg register leaf and halves of
+  clk_core leaves); 12 repeaters on 5 long clock nets.
+- func_ss: setup -2.517 ns and hold -0.407 ns before; design repair took slew misses from 3,304 to
+  171 and capacitance misses from 62 to 4 (setup -1.771 ns); 467 buffers on 349 long wires
+  (-1.596 ns); setup repair to -0.047 ns; hold repair to +0.112 ns.
+- func_ff: hold -0.120 ns to -0.014 ns (RSZ-0064), and +0.030 ns after the new mending step put a
+  delay cell at u_bridge/host_ack_rdata[3]'s SCD pin.
+- shift: hold -0.103 ns to +0.382 ns at ss and -0.093 ns to +0.101 ns at ff; 4 long-wire buffers.
+
+1,860 cells were new, resized or moved and 4,132 nets lost their wires. The global route of those
+nets alone ended with 2,916 overflow units (19.4% of the resource in use, routed wires included).
+The detailed router's counts after each iteration: 59,567, 15,948, 13,667, 6,206, 3,643, 2,360,
+2,046, 1,763, 1,460 and 1,350 after iteration 9, about 43 minutes in; iteration 10 had run 15
+minutes on about one core, one worker holding the rest back, when the run was stopped. The routing
+step now ends after iteration 9 (commit c50a065), and it was run again by hand from the same
+7_3_shift in the release clone, with the stage's stamp then written as make writes it; the counts
+repeated to the last violation (3,448 s on 14 threads). The 1,350 left are 987 shorts and 363
+spacing violations, 798 of them on met1, 387 on met2, 123 on met3 and 42 on met4. They gather in two
+places: 533 in the 200 um square at (1200, 0) um, on the south edge below the degamma tables (nets
+such as u_degamma/g_colour[2].knot_slope[112]), and 245 at (1400, 600) um; no other square holds
+more than 139.
+
+After the route, 1,316 nets broke the antenna rule, more than the residue of 100 that the step
+repairs, so no diode went in. The fill, global_connect and check_placement passed, and 7_eco was
+written.
+
+Sign-off of the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j2 gds views`` then built the GDS (17 s) and the views (about 7 minutes for the three
+corners), the views were copied into ``views/``, and the project's checks ran beside ``signoff run
+signoff/baselard_pcp.toml --record``. The verdict lines and failing items stand in
+``runs/signoff_release_excerpt.txt``.
+
+- Passed: rebuilt, design, size, structure, placement, equiv, bench, grid, parasitics (no net
+  open, against 1,037 on the fourth run's ECO'd layout), corners, crossings, coverage, macros,
+  gatesim, mutants, constrained, exceptions, sdc, power, ir and rtl. Recovery and removal pass at
+  every corner in both modes.
+- slack: setup -1.804 ns at ss (200 endpoints; regamma table knot_x to its evaluator) and hold
+  -0.743 ns at ss, -0.533 ns at tt and -0.360 ns at ff on scan-data pins in u_white, in both
+  modes. The ECO's own timer had read -0.047 ns and +0.112 ns before the route; the difference is
+  in the route that followed (4,132 nets routed again, 1,350 violations left).
+- electrical: slew over 1 ns on 1,075 pins at ss (worst 4.887 ns on u_degamma/_18202_/A2), 160 at
+  tt and 66 at ff; capacitance over on 32 pins at ss. The worst lie below the degamma tables, where
+  533 of the router's violations gather.
+- clocks: clock pin slew 160.9 ps at tt on 33 pins; clk_core's port registers 0.520 ns from their
+  mean in func at ss; one port register 1.599 ns from the mean in shift. clk_tx's port registers,
+  which failed on the fourth run's ECO'd layout, pass now that full leaf drivers are copied.
+- routing: 1,277 rule violations and 329 shorts; lvs: 81 shorts and 57 wires at an SRAM's edge.
+- antenna: 1,316 nets.
+
+The project's checks in the same run: floorplan check PASS (42.9%), scan check PASS (8 chains of
+1,533 or 1,534 flops, 0.07%), reset check PASS, clock check FAIL (at ss clk_core 5.520 ns insertion
+and 1.864 ns skew, clk_cfg 4.596 ns, clk_tx 3.547 ns, clk_rx 3.240 ns; at ff clk_core's skew
+0.678 ns). Against the fourth run's ECO'd layout, the copied leaf drivers took clk_tx from 3.903 ns
+and 0.978 ns of skew to 3.547 ns and 0.542 ns, and clk_cfg from 4.735 ns to 4.596 ns.
