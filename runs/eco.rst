@@ -310,7 +310,9 @@ Sign-off of the release run
 
 ``make -j2 gds views`` then built the GDS (17 s) and the views (about 7 minutes for the three
 corners), the views were copied into ``views/``, and the project's checks ran beside ``signoff run
-signoff/baselard_pcp.toml --record``. The verdict lines and failing items stand in
+signoff/baselard_pcp.toml --record``. The run was still in its DRC check (KLayout, more than 24
+minutes in) when the run was stopped, so drc, faults, levels, goals and record were not reached, and
+no verdict and no record were written. The verdict lines and failing items up to there stand in
 ``runs/signoff_release_excerpt.txt``.
 
 - Passed: rebuilt, design, size, structure, placement, equiv, bench, grid, parasitics (no net

@@ -337,6 +337,18 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 847 router violations in 6_2_route
      - 100,043 after synthesis
      - not read
+   * - c50a065 (``make signoff`` in a clean clone; stages to the routing repair under a19b540)
+     - release run: synthesis to the routing repair (6,566 s and 826 s, 847 violations), timing
+       ECO with the changed nets routed alone and the detailed route stopped after iteration 9
+       (1,350 violations), GDS, views, the project's checks and sign-off (``eco.rst``, The release
+       run's ECO)
+     - -1.804 (sign-off; -0.047 in the ECO's own timer)
+     - -133.8 (sign-off)
+     - -0.743 at ss, -0.360 at ff (sign-off)
+     - 728 at global routing
+     - 1,277 rule violations and 329 shorts in sign-off's routing check
+     - 100,043 after synthesis
+     - not read (the run's record was not written)
 
 Records
 -------

@@ -6,69 +6,67 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**. Its latest layout is the fourth run's routed layout (flow scripts
-of commit b1c5563, placement screened over the curve tables) after the timing ECO of commit 8944c97,
-whose repair steps work on sign-off's own parasitics: a clock step at tt for the register clock
-pins, then func at ss with buffers on long routed wires, func at ff, and shift. Its routing step
-routed the changes to 24 violations, but its incremental global route had given the 1,037 nets that
-the repair steps made no guides, so they stayed open; the antenna repair's reroute did not end and
-was stopped. `signoff run` on that layout before the antenna repair (`runs/eco.rst`) ended SIGNOFF
-FAIL: every hold, recovery and removal item passes, clock pin slew passes, and the shift mode's
-port-register limit passes with the divider flop listed as clocked apart by design; setup misses by
-1.595 ns through a net routed along its old guide, slew misses on 191 pins at ss, clk_tx's port
-registers miss their 0.5 ns by 0.1 ps, routing, LVS and antennas stay open and parasitics fails on
-the open nets and 1,333 antenna nets, and crossings failed on a scan-chain entry that named a flop no
-longer at the chain's end (corrected in 5b51d08). Commit 5b51d08 gives the changed nets new guides by a full global
-route, which in a scratch session left no net open. `views/` holds the views of the fourth run's
-`6_final` before the ECO (views script of commit 37d4056), whose timing models agree with the block
-at every port and corner.
+The block is **not signed off**. The candidate for release 1.0 is the layout of the release run: `make signoff` on
+a clean clone of commit c50a065 (stages up to the routing repair run by commit a19b540, whose
+scripts for them are the same; the timing ECO's routing step run again by hand after its iteration
+bound changed; `runs/eco.rst`, section The release run's ECO). `signoff run` on its `7_eco` had passed 21
+checks and left 6 open when the run was stopped during its DRC check, so the run reached no verdict
+and drc, faults, goals and record were not judged (`runs/signoff_release_excerpt.txt`). Recovery,
+removal, the restart test, the reset tests, gate-level simulation, equivalence, crossings,
+parasitics, power and the SDC checks passed. Open are setup (-1.804 ns at ss through the regamma curve tables), hold (-0.743 ns at ss on
+scan-data pins in u_white), slew on 1,075 pins at ss, clock pin slew (160.9 ps at tt on 33 pins)
+and two port-register spreads, 1,316 antenna nets, and the 1,350 router violations that the ECO's
+bounded detailed route left (sign-off counts 1,277 rule violations and 329 shorts). The timing misses gather where those violations
+gather (the worst setup and slew below the degamma tables), against the ECO's own timer, which read
+-0.047 ns of setup and +0.112 ns of hold before routing. The requirements' hand-off condition
+(recovery, removal and the restart test met) holds for what those checks judge, but the block is
+not signed off, so the hand-off goes on from this best routed database as the requirements allow.
+`views/` holds the release run's LEF, Liberty models, SDC files and pin order.
 
-![ECO'd layout of the fourth run](runs/routed_eco.png)
+![Routed layout of the release run](runs/routed_release.png)
 
-The fourth run's `6_final` before the ECO is drawn in `runs/routed_fourth.png`, and the third run's
-(commit abd529c) in `runs/routed.png`.
+Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO),
+`runs/routed_fourth.png` and `runs/routed.png` (commit abd529c).
 
 ## Targets and results
 
-Routed and sign-off figures come from `signoff run` on the ECO'd layout of the fourth run (ECO
-scripts of commit 8944c97 on the fourth run's `6_2_route`, judged before the antenna repair;
-`runs/eco.rst`), and from the project's clock check on it with its views' calibre extraction. Rows
-that name the fourth run's `6_final` take the layout before the ECO (flow scripts of commit b1c5563,
-run stage by stage) and the model check on its views. Floorplan figures are from that run; the
-floorplan check's and the reset check's from the CI trial of commit 06fac74. Bench, mutant, coverage
-and gate-level figures come from the sign-off run of the ECO'd layout. RTL is frozen at commit
-7409042: later RTL changes need a reason from a report, a review or a failing test.
+Routed and sign-off figures come from `signoff run` on the release run's `7_eco` and from the
+project's checks in that run (`make check-floorplan`, `check-scan`, `check-clocks`, `check-reset`),
+which ran beside it. Bench, mutant, coverage and gate-level figures come from the same sign-off run.
+RTL is frozen at commit 7409042: later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s | bench `test=workload` | met |
-| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist | bench `test=restart`, sign-off `bench`, `gatesim` | met in simulation |
-| Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | bench `test=resets`, sign-off `gatesim` | met in simulation |
-| Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, synthesized netlist | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants` | met |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage` | met |
+| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s | bench `test=workload`, release run (c50a065) | met |
+| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist | sign-off `bench`, `gatesim`, release run (c50a065) | met in simulation |
+| Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, release run (c50a065) | met in simulation |
+| Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (c50a065) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, release run (c50a065) | met |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off `coverage` (CI trial of 2dbac72) | met |
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells | synthesis of 7409042 | below the size check; 2.6 times the plan, open |
-| Starting utilization | 45% | 43.0% by the floorplan script, 42.9% by the floorplan check | `make check-floorplan` | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
-| Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1, logic band 765.3 um | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
-| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread, 3 lockup latches | `make check-floorplan` | balance met; the shift simulation has not run on this netlist |
-| Setup at ss_100C_1v60 | 0 ns | -1.595 ns, 67 of 29,815 endpoints (TNS -38.32 ns), through a net routed along its old guide; +0.004 ns in the ECO's own timer before routing; -1.770 ns on the fourth run's `6_final` | sign-off `slack` on the ECO'd layout | missed; the cause is the ECO routing step's guides (fixed in 5b51d08, not yet run to sign-off) |
-| Hold | 0 ns with 50 ps uncertainty, ss to ff | every item passes in both modes at every corner, worst +0.057 ns (func -0.327 ns at ss and shift output hold -0.231 ns on the fourth run's `6_final` before the ECO) | sign-off `slack` on the ECO'd layout | met on that layout |
-| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack` on the ECO'd layout | met |
-| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.012 ns, clk_cfg 4.735 ns, clk_rx 3.182 ns, clk_tx 3.903 ns (fourth run's `6_final`: 5.074, 4.444, 3.180, 3.433 ns) | `scripts/clock_check.tcl` on the ECO'd layout with its views' SPEF | missed on clk_core, clk_cfg and clk_tx; the ECO's clock step added a stage to part of the clk_tx and clk_cfg trees; clk_core's trunk has no planned repeaters (`runs/closure.rst`) |
-| Clock skew | 0.6 ns per domain | clk_core 1.572 ns, clk_tx 0.978 ns at ss; the others 0.352 ns or less; all within 0.6 ns at ff | same | missed on clk_core and clk_tx |
-| Clock pin slew | 150 ps at tt | passes (510.9 ps on 1,523 pins on the fourth run's `6_final` before the ECO's clock step) | sign-off `clocks` on the ECO'd layout | met on that layout; clk_tx's port registers miss their 0.5 ns spread by 0.1 ps there |
-| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,037 open nets and 28 shorts after the ECO's routing step | `make grt`, sign-off `routing` on the ECO'd layout | missed; the opens come from the ECO's incremental global route (fixed in 5b51d08; a scratch session then left no net open) |
-| Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS at 190.59 mW | sign-off `ir`, `power` | met, estimate |
-| LVS | clean | 1,037 opens, 1 short and 49 wires at one SRAM's edge, from the open and old-guided nets (SRAMs as black boxes) | sign-off `lvs` on the ECO'd layout | missed |
-| DRC | none | one npc.2 | sign-off `drc` on the ECO'd layout | missed by one |
-| Antennas | none | 1,333 nets; the ECO's antenna reroute did not end in two tries (`runs/eco.rst`) | sign-off `antenna` on the ECO'd layout | missed |
-| Slew and capacitance | 1 ns; the Liberty limits | slew over on 191 pins at ss, 30 at tt, 14 at ff; capacitance on 8 at ss and 1 at tt (fourth run's `6_final`: 3,323 and 62 at ss) | sign-off `electrical` on the ECO'd layout | missed, mostly on nets routed along old guides |
-| Timing model against the block | every port within 3% of its clock's period | every port agrees at ss, tt and ff; at ss worst +0.333 ns against 0.727 ns (cfg_awvalid setup) and -0.223 ns against 0.364 ns (clk_core latency) | `scripts/model_check` on the views in `views/`, of the fourth run's `6_final` (views script of commit 37d4056) | met on that layout |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim` on the ECO'd layout | met |
-| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl` on the ECO'd layout | met |
-| Crossings, structure | every crossing listed and clean | structure passes; crossings failed on a scan-chain entry that named a flop no longer at the chain's end (entry corrected in 5b51d08) | sign-off `crossings`, `structure` on the ECO'd layout | open until the next run |
-| Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 06fac74) | met |
-| Deliberate faults | each caught by a check | 5 of 6 caught by sign-off; the Liberty fault's model check failed without the fault on the open nets; on the fourth run's `6_final` views the model check passes and fails with tx_valid's arc removed | sign-off `faults` on the ECO'd layout; `scripts/model_check` | open |
+| Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (c50a065) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
+| Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
+| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation passes | `make check-scan`, release run (c50a065) | met |
+| Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing | sign-off `slack`, release run (c50a065) | missed |
+| Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer | sign-off `slack`, release run (c50a065) | missed |
+| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (c50a065) | met |
+| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.520 ns, clk_cfg 4.596 ns, clk_rx 3.240 ns, clk_tx 3.547 ns | `make check-clocks`, release run (c50a065) | missed on clk_core, clk_cfg and clk_tx |
+| Clock skew | 0.6 ns per domain | clk_core 1.864 ns at ss and 0.678 ns at ff; clk_rx 0.595 ns, clk_tx 0.542 ns, clk_cfg 0.187 ns at ss | same | missed on clk_core |
+| Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins | sign-off `clocks`, release run (c50a065) | missed by 10.9 ps |
+| Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.520 ns at ss (2 of 15), shift 1.599 ns (1 of 12,266); clk_tx passes | sign-off `clocks`, release run (c50a065) | missed on two items |
+| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open | `make grt`, sign-off `routing`, release run (c50a065) | missed |
+| Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (c50a065) | met, estimate |
+| LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (c50a065) | missed |
+| DRC | none | not judged: the release run was stopped during its DRC check (one npc.2 on the fourth run's ECO'd layout) | sign-off `drc`, release run (c50a065) | open |
+| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; three ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`) | sign-off `antenna`, release run (c50a065) | missed |
+| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss | sign-off `electrical`, release run (c50a065) | missed |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (c50a065) | met |
+| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (c50a065) | met |
+| Crossings, structure | every crossing listed and clean | both pass | sign-off `crossings`, `structure`, release run (c50a065) | met |
+| Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, release run (c50a065) | met |
+| Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 2dbac72) | met |
+| Deliberate faults | each caught by a check | not judged in the release run; on the fourth run's ECO'd layout five of six were caught, and the Liberty fault's model check failed without the fault on that layout's open nets | sign-off `faults`, release run (c50a065) | open |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
@@ -83,14 +81,14 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make place` | floorplan, scan replacement, power grid, placement with scan stitching and setup repair |
 | `make report` | timing at ss_100C_1v60 and ff_n40C_1v95 after placement |
 | `make cts`, `make grt`, `make route`, `make repair`, `make gds` | clock trees, global routing, detailed routing (ten iterations), five more routing iterations in a session of their own, GDS |
-| `make eco` | timing ECO on the routed layout: sign-off extraction, then repair in four sessions on sign-off's parasitics (register clock pin slew and long clock wires at tt; func at ss with long-wire buffers; func at ff; shift), then rerouting of the changed nets and up to three rounds of antenna diodes; its `7_eco` database is what the GDS, the views, the clock check and sign-off take |
+| `make eco` | timing ECO on the routed layout: sign-off extraction, then repair in four sessions on sign-off's parasitics (register clock pin slew and long clock wires at tt; func at ss with long-wire buffers; func at ff; shift), then a global route of the changed nets alone and their detailed route, and antenna diodes when at most 100 nets break the rule; its `7_eco` database is what the GDS, the views, the clock check and sign-off take |
 | `make views` | LEF, Liberty, SPEF (calibre rules, as sign-off extracts) for each corner, netlist, SDC and pin order from the ECO's database |
 | `make check-floorplan` | utilization, keep-outs, orientations, pins, layers and scan chain balance |
 | `make check-scan`, `make check-clocks`, `make check-reset` | scan shift simulation, skew and insertion, four-state reset simulation |
 | `make check-model` | each corner's Liberty model at a one-instance top against the routed netlist with its SPEF, port by port |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | everything from a clean checkout to GDS and views, the project's checks and the full sign-off |
-| `make ci` | what CI runs (`bash .ci/run`): the bench, mutants and coverage, then placement without its repairs (`PLACE_REPAIR=0`), the floorplan check, early sign-off and the reset check; 10 minutes in a clean-clone trial of 82575b7 |
+| `make signoff` | everything from a clean checkout to GDS and views, the project's checks and the full sign-off, whose figures it writes to `runs/signoff.csv` |
+| `make ci` | what CI runs (`bash .ci/run`): the bench, mutants and coverage, then placement without its repairs (`PLACE_REPAIR=0`), the floorplan check, early sign-off and the reset check; 10 minutes in a clean-clone trial of 2dbac72 |
 
 The test command is `bash .ci/run`. A stage runs again only when the content of its inputs changes.
 Results go to `build/`, which you can make a link to a larger disk.
@@ -105,5 +103,6 @@ command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed
 - `doc/interface.rst`: ports, register map, memory banks and behaviour at the ports
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/integration.rst`: notes for the chip's top level
+- `doc/release_1.0.rst`: what release 1.0 holds, its figures and its open items
 - `runs/index.rst`: the table of runs and their records
-- `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`); those committed are of the fourth run's `6_final`, before the timing ECO
+- `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`) from the release run's `7_eco`
