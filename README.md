@@ -43,7 +43,7 @@ failing test.
 | Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, release run (c50a065) | met in simulation |
 | Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (c50a065) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, release run (c50a065) | met |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off `coverage` (CI trial of 2dbac72) | met |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches (CI trial of 2dbac72, same RTL and bench); passes in the release run | sign-off `coverage` | met |
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells | synthesis of 7409042 | below the size check; 2.6 times the plan, open |
 | Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (c50a065) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
