@@ -31,9 +31,9 @@ project's four checks ran beside ``signoff run signoff/baselard_pcp.toml --recor
 locked-limits folder beside it, so sign-off's ``lock`` check was not applicable there; ``signoff
 lock`` in the main checkout passed.
 
-The sign-off run had passed 21 checks and left 6 open (antenna, electrical, slack, routing, clocks,
-lvs) when the run was stopped during its DRC check. It reached no verdict, and drc,
-faults, goals and record were not judged, so ``runs/signoff.csv`` still holds an earlier run's
+The sign-off run had passed 22 checks and left 7 open (antenna, electrical, slack, routing, clocks,
+lvs, drc) when it was stopped in its faults check. It reached no verdict, and faults and record
+were not judged, so ``runs/signoff.csv`` still holds an earlier run's
 figures. The block is **not signed off**, and this release is not tagged until a clean ``make
 signoff`` of its commit has ended and been recorded.
 

@@ -310,9 +310,8 @@ Sign-off of the release run
 
 ``make -j2 gds views`` then built the GDS (17 s) and the views (about 7 minutes for the three
 corners), the views were copied into ``views/``, and the project's checks ran beside ``signoff run
-signoff/baselard_pcp.toml --record``. The run was still in its DRC check (KLayout, more than 24
-minutes in) when the run was stopped, so drc, faults, levels, goals and record were not reached, and
-no verdict and no record were written. The verdict lines and failing items up to there stand in
+signoff/baselard_pcp.toml --record``. The run was stopped in its faults check, so faults and record were not
+judged, and no verdict and no record were written. The verdict lines and failing items up to there stand in
 ``runs/signoff_release_excerpt.txt``.
 
 - Passed: rebuilt, design, size, structure, placement, equiv, bench, grid, parasitics (no net
@@ -331,6 +330,7 @@ no verdict and no record were written. The verdict lines and failing items up to
   which failed on the fourth run's ECO'd layout, pass now that full leaf drivers are copied.
 - routing: 1,277 rule violations and 329 shorts; lvs: 81 shorts and 57 wires at an SRAM's edge.
 - antenna: 1,316 nets.
+- drc: 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked). goals passed; levels not applicable.
 
 The project's checks in the same run: floorplan check PASS (42.9%), scan check PASS (8 chains of
 1,533 or 1,534 flops, 0.07%), reset check PASS, clock check FAIL (at ss clk_core 5.520 ns insertion

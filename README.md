@@ -9,9 +9,9 @@ SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 The block is **not signed off**. The candidate for release 1.0 is the layout of the release run: `make signoff` on
 a clean clone of commit c50a065 (stages up to the routing repair run by commit a19b540, whose
 scripts for them are the same; the timing ECO's routing step run again by hand after its iteration
-bound changed; `runs/eco.rst`, section The release run's ECO). `signoff run` on its `7_eco` had passed 21
-checks and left 6 open when the run was stopped during its DRC check, so the run reached no verdict
-and drc, faults, goals and record were not judged (`runs/signoff_release_excerpt.txt`). Recovery,
+bound changed; `runs/eco.rst`, section The release run's ECO). `signoff run` on its `7_eco` had passed 22
+checks (goals among them) and left 7 open, DRC the last, when it was stopped in its faults check,
+so the run reached no verdict and faults and record were not judged (`runs/signoff_release_excerpt.txt`). Recovery,
 removal, the restart test, the reset tests, gate-level simulation, equivalence, crossings,
 parasitics, power and the SDC checks passed. Open are setup (-1.804 ns at ss through the regamma curve tables), hold (-0.743 ns at ss on
 scan-data pins in u_white), slew on 1,075 pins at ss, clock pin slew (160.9 ps at tt on 33 pins)
@@ -58,7 +58,7 @@ failing test.
 | Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open | `make grt`, sign-off `routing`, release run (c50a065) | missed |
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (c50a065) | met, estimate |
 | LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (c50a065) | missed |
-| DRC | none | not judged: the release run was stopped during its DRC check (one npc.2 on the fourth run's ECO'd layout) | sign-off `drc`, release run (c50a065) | open |
+| DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (c50a065) | open |
 | Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; three ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`) | sign-off `antenna`, release run (c50a065) | missed |
 | Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss | sign-off `electrical`, release run (c50a065) | missed |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (c50a065) | met |
