@@ -215,10 +215,10 @@ ci:
 # The project's own checks run first, and each one's failure is reported without stopping the
 # others, so that one run gives every figure. The run writes its figures to runs/signoff.csv
 # (--record), which is committed from the closing run; git diff shows how far a later run moved.
-checks: check-floorplan check-scan check-clocks check-reset
+checks: check-floorplan check-scan check-clocks check-reset check-model
 
 signoff: gds views
-	@status=0; for check in check-floorplan check-scan check-clocks check-reset; do \
+	@status=0; for check in check-floorplan check-scan check-clocks check-reset check-model; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; done; \
 	signoff run signoff/baselard_pcp.toml --record || status=1; \
 	exit $$status

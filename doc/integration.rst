@@ -198,13 +198,16 @@ below.
 
 These figures are from the project's clock check (``make check-clocks``) on the release run's
 ``7_eco``, with the calibre extraction that the views carry (run record Timing ECO, section The
-release run's ECO). The check reads the views' SPEF, in which the clock nets that the tree builder
-named with a slash (the curve-table leaves, such as
-``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) are not found when it is read back
-(OpenSTA warning 1650), so those leaves are timed without their wires and their figures are
-optimistic; sign-off's own extraction names them as its copy of the layout does. No figure has been
-recorded at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards clk_core's
-insertion, so that one test clock serves all four trees in scan shift. Each timing model carries
+release run's ECO). When these figures were taken, the views' SPEF named its hierarchy divider as
+the slash, so that the clock nets that the tree builder named with a slash (the curve-table leaves,
+such as ``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) were not found when it was read
+back (OpenSTA warning 1650); those leaves were timed without their wires and their figures are
+optimistic. The views now name the bar as the divider, which no name holds, and both the view
+session and the clock check read every net (0 warnings of 1650 on the release run's layout); the
+timing models then moved only on scan_in[3] and scan_out[3], whose chain runs through the curve
+tables (0.7 ns later at ss). The clock figures read with that SPEF come from the next full run. No
+figure has been recorded at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards
+clk_core's insertion, so that one test clock serves all four trees in scan shift. Each timing model carries
 its corner's clock latency at every clock pin, and ``make check-model`` compares it with the block.
 
 clk_cfg is clk_core divided by two inside the block. The divider flop is clocked from the clk_core

@@ -68,7 +68,11 @@ if {[catch {
     source $env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
     source $env(PROJECT_ROOT)/flow/scripts/layer_rc.tcl
     if {[setting CLOCK_CHECK_SPEF_DIR ""] ne ""} {
-        read_spef [file join [setting CLOCK_CHECK_SPEF_DIR ""] baselard_pcp_$corner.spef]
+        # Names are split at the divider that the file's header gives
+        set spef [file join [setting CLOCK_CHECK_SPEF_DIR ""] baselard_pcp_$corner.spef]
+        sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+        read_spef $spef
+        sta::set_path_divider /
     } else {
         estimate_parasitics -placement
     }

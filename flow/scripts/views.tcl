@@ -64,7 +64,21 @@ set rules [dict get {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} $corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 write_spef $views/baselard_pcp_${corner}.spef
+
+# Mark the names as flat
+# The layout is flat, so a slash in a net's name is part of the name, as in the tree builder's
+# clknet_leaf_0_u_degamma/g_colour\[0\].u_table.table_clk. With the slash as the file's divider, a
+# reader takes such a name for a path and loses the net (OpenSTA warning 1650: 344 clock nets of the
+# curve tables and their buffers' pins on the release run's layout). The file's divider is set to
+# the bar, which no name holds, as sign-off's extraction writes it; readers take the divider from
+# the file's header.
+exec sed -i {0,/^\*DIVIDER \/$/s//*DIVIDER |/} $views/baselard_pcp_${corner}.spef
+if {[lindex [exec grep -m1 {^\*DIVIDER} $views/baselard_pcp_${corner}.spef] 1] ne "|"} {
+    error "the divider of baselard_pcp_${corner}.spef was not set to the bar"
+}
+sta::set_path_divider |
 read_spef $views/baselard_pcp_${corner}.spef
+sta::set_path_divider /
 set_propagated_clock [all_clocks]
 
 # Find a clock's arrival at a pin
