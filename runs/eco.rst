@@ -337,3 +337,30 @@ The project's checks in the same run: floorplan check PASS (42.9%), scan check P
 and 1.864 ns skew, clk_cfg 4.596 ns, clk_tx 3.547 ns, clk_rx 3.240 ns; at ff clk_core's skew
 0.678 ns). Against the fourth run's ECO'd layout, the copied leaf drivers took clk_tx from 3.903 ns
 and 0.978 ns of skew to 3.547 ns and 0.542 ns, and clk_cfg from 4.735 ns to 4.596 ns.
+
+Where sign-off parts from the ECO's timer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO's timer reads sign-off's extraction of the routed layout for every net that it has not
+changed, and estimates the nets that it changed from the placement. On the release run, sign-off's
+extraction before the ECO (``build/flow/eco/signoff/parasitics``) and after it (sign-off's
+``parasitics``) were compared net by net at ss with ``scripts/spef_growth.py``, the changed nets
+being the 3,981 of the func_ss step's ``skip_nets.txt`` (the later steps' few are not in it)::
+
+    changed: 3119 nets in both files, 209.4 pF before, 187.6 pF after; grew by more than 50 fF: 159, by 20 to 50 fF: 159
+    kept: 116966 nets in both files, 1287.1 pF before, 1295.3 pF after; grew by more than 50 fF: 0, by 20 to 50 fF: 8
+      u_degamma/_09263_: 359.5 fF to 880.3 fF (changed)
+      u_degamma/_11349_: 223.0 fF to 728.6 fF (changed)
+      u_degamma/_11378_: 112.4 fF to 612.0 fF (changed)
+
+Every net that grew by more than 50 fF is one that the ECO changed and routed again; the wires
+that it kept moved by 8 fF in 1,287 pF. The worst setup path of the sign-off starts on one of them:
+``u_regamma/g_colour[2].knot_x[117]``, 51.7 fF before the ECO and 199.9 fF after, driven by an
+sdfrbp_1 whose output then slews 2.79 ns and takes 2.77 ns. The changed nets were routed again in
+the congestion of the region below the degamma tables (2,916 overflow units at the global route),
+and the detailed router's rip-up around its violations lengthened them further, by up to 520 fF.
+So the difference between -0.047 ns and -1.804 ns lies in a few hundred of the ECO's own nets,
+whose placement estimate does not see the detour. Ways to close it, not yet run: time the changed
+nets on their global-route guides before the detailed route and repair again on them; keep the
+ECO out of the congested region (sizing in place rather than new buffers there); or a second ECO
+round on the routed result with sign-off's extraction, limited to sizing.
