@@ -359,6 +359,16 @@ that it kept moved by 8 fF in 1,287 pF. The worst setup path of the sign-off sta
 sdfrbp_1 whose output then slews 2.79 ns and takes 2.77 ns. The changed nets were routed again in
 the congestion of the region below the degamma tables (2,916 overflow units at the global route),
 and the detailed router's rip-up around its violations lengthened them further, by up to 520 fF.
+The clock nets that the ECO changed grew the same way: clk_core_level2_0_1 from 499.2 to
+592.9 fF and clknet_1_0_0_clk_tx from 107.4 to 453.2 fF. The worst hold path of the sign-off
+(-0.743 ns at ss, u_white's s5_scaled_sum[23] into the SCD pin of s5_scaled_sum[16]) is captured
+through the ECO's eco_clock_repeater_3 on that level-2 net: the capture leaf's clock arrives at
+5.421 ns against the launch leaf's 3.641 ns, the level-2 buffer driving 624 fF at 0.936 ns of
+slew. A scratch session on the release run's ``7_3_shift`` that timed the changed nets on the
+ECO's own global route (``estimate_parasitics -global_routing`` after the global route of the
+changed nets, sign-off's extraction for the rest) read the same -0.012 ns of setup as the placement
+estimate; it was not followed further, so whether the global route or the detailed router's
+rip-up makes the detours is not settled.
 So the difference between -0.047 ns and -1.804 ns lies in a few hundred of the ECO's own nets,
 whose placement estimate does not see the detour. Ways to close it, not yet run: time the changed
 nets on their global-route guides before the detailed route and repair again on them; keep the
