@@ -366,11 +366,36 @@ through the ECO's eco_clock_repeater_3 on that level-2 net: the capture leaf's c
 5.421 ns against the launch leaf's 3.641 ns, the level-2 buffer driving 624 fF at 0.936 ns of
 slew. A scratch session on the release run's ``7_3_shift`` that timed the changed nets on the
 ECO's own global route (``estimate_parasitics -global_routing`` after the global route of the
-changed nets, sign-off's extraction for the rest) read the same -0.012 ns of setup as the placement
-estimate; it was not followed further, so whether the global route or the detailed router's
-rip-up makes the detours is not settled.
+changed nets, sign-off's extraction for the rest) read the same -0.012 ns of setup as the
+placement estimate, so that reading is no guide. The wire lengths settle where the detours come
+from. For the 34 of the 40 most-grown nets that the scratch session found by name,
+``report_wire_length`` gave their length on the ECO's global route (the routing step's own
+commands: the changed nets' wires taken off, ``grt::add_net_to_route``, ``global_route
+-congestion_iterations 15 -allow_congestion``) and on ``7_eco`` after the detailed route, against
+their pins' half-perimeter:
+
+============================ ======= ================= ==================
+net                          HPWL um global route um   detailed route um
+============================ ======= ================= ==================
+u_degamma/_09263_            821     5,437             4,160
+u_degamma/_11378_            300     3,671             3,174
+u_regamma/_15096_            691     3,968             2,657
+clknet_1_0_0_clk_tx          1,572   3,340             2,087
+median of the 34, to HPWL    1       4.26              3.43
+============================ ======= ================= ==================
+
+The global route makes the detours; the detailed router shortens them (median 0.76 of the global
+route's length). The same global route with ``-congestion_iterations 0`` gave those nets 1.37 times their half-perimeter (u_degamma/_09263_
+1,090 um) and 914,871 um in all against 1,568,342 um, with 18,691 overflow units against 2,916:
+the iterations that remove overflow send the changed nets round the region below the degamma
+tables, where the routed wires leave the global router almost no capacity. Whether the detailed
+router settles the larger overflow of the shorter guides in its bound of ten iterations has not
+been run.
+
 So the difference between -0.047 ns and -1.804 ns lies in a few hundred of the ECO's own nets,
-whose placement estimate does not see the detour. Ways to close it, not yet run: time the changed
-nets on their global-route guides before the detailed route and repair again on them; keep the
-ECO out of the congested region (sizing in place rather than new buffers there); or a second ECO
-round on the routed result with sign-off's extraction, limited to sizing.
+which its global route sends three to ten times their length round the congestion, and whose
+placement estimate does not see the detour. Ways to close it, not yet run: fewer congestion
+iterations for the changed nets, with the detailed router settling the overflow; timing-driven
+global routing of the changed nets (the routing step loads no timing, GRT-0300); keeping the ECO's
+new cells out of the congested region; or a second ECO round on the routed result with sign-off's
+extraction, limited to sizing.
