@@ -14,8 +14,8 @@ Views
 ``make views`` writes the hand-off views into ``build/flow/views`` from the timing ECO's database
 ``7_eco``, in one OpenROAD session per corner (``flow/scripts/views.tcl``), and ``make gds`` writes
 ``build/flow/7_eco.gds`` (``flow/scripts/gds.py``). The LEF, the Liberty models, the SDC files and
-the pin order of the release run (``make signoff`` on a clean checkout of commit a19b540, run record
-Timing ECO, section The release run's ECO) are committed under ``views/``. Each file begins with a
+the pin order of the release run (``make signoff`` on a clean checkout of commit 4301d24, run record
+Timing ECO, section The release run of 4301d24) are committed under ``views/``. Each file begins with a
 line that names its generator. The table gives what the hand-off holds.
 
 .. list-table::
@@ -177,9 +177,9 @@ below.
      - State
    * - clk_core
      - 5.520 / 1.999
-     - 1.864 / 0.678
+     - 1.572 / 0.560
      - 3.5
-     - 2.020 ns over at ss; skew over its 0.6 ns limit at ss and ff
+     - 2.020 ns over at ss; skew over its 0.6 ns limit at ss
    * - clk_cfg
      - 4.596 / 1.607
      - 0.187 / 0.067
@@ -196,19 +196,18 @@ below.
      - 3.5
      - 0.047 ns over at ss
 
-These figures are from the project's clock check (``make check-clocks``) on the release run's
-``7_eco``, with the calibre extraction that the views carry (run record Timing ECO, section The
-release run's ECO). When these figures were taken, the views' SPEF named its hierarchy divider as
-the slash, so that the clock nets that the tree builder named with a slash (the curve-table leaves,
-such as ``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) were not found when it was read
-back (OpenSTA warning 1650); those leaves were timed without their wires and their figures are
-optimistic. The views now name the bar as the divider, which no name holds, and both the view
-session and the clock check read every net (0 warnings of 1650 on the release run's layout); the
-timing models then moved only on scan_in[3] and scan_out[3], whose chain runs through the curve
-tables (0.7 ns later at ss). The clock figures read with that SPEF come from the next full run. No
+These figures are from the project's clock check (``make check-clocks``) in the release run of
+commit 4301d24, on its ``7_eco`` with the calibre extraction that the views carry (run record Timing
+ECO, section The release run of 4301d24). Its views' SPEF names the bar as its hierarchy divider, so
+that the clock nets that the tree builder named with a slash (the curve-table leaves, such as
+``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) are read with their wires; the previous
+candidate's SPEF named the slash, lost those nets when read back (OpenSTA warning 1650), and gave
+clk_core 1.864 ns of skew at ss and 0.678 ns at ff on the same layout. The timing models moved only
+on scan_in[3] and scan_out[3], whose chain runs through the curve tables (0.7 ns later at ss). No
 figure has been recorded at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards
-clk_core's insertion, so that one test clock serves all four trees in scan shift. Each timing model carries
-its corner's clock latency at every clock pin, and ``make check-model`` compares it with the block.
+clk_core's insertion, so that one test clock serves all four trees in scan shift. Each timing model
+carries its corner's clock latency at every clock pin, and ``make check-model`` compares it with the
+block.
 
 clk_cfg is clk_core divided by two inside the block. The divider flop is clocked from the clk_core
 trunk at the pin and feeds a clock mux, which bypasses it in test mode. The divided clock itself is
@@ -486,7 +485,7 @@ Power
 
 The block has one supply, VDD, returned on VSS, both on the met5 pins. The figures below come from
 sign-off's ``power`` and ``ir`` checks on the release run's ``7_eco`` (run record Timing ECO, section
-The release run's ECO). The power is that of the workload simulated
+The release run of 4301d24). The power is that of the workload simulated
 on the final netlist with its parasitics, at ss_100C_1v60, with 8 mW charged to each SRAM macro. It
 rests on the SRAM's typical-only model and leaves out glitch power, so the figures are estimates.
 
@@ -519,7 +518,7 @@ Known limits
 ------------
 
 The block is not signed off. The figures here come from the release run's ``7_eco`` (``make
-signoff`` of commit c50a065; run record Timing ECO, section The release run's ECO), whose sign-off
+signoff`` of commit 4301d24; run record Timing ECO, section The release run of 4301d24), whose sign-off
 verdict and open items are in the README and in the release note (``doc/release_1.0.rst``). These
 open items affect integration.
 

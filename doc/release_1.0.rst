@@ -5,7 +5,7 @@ What the release holds
 ----------------------
 
 Release 1.0 of ``baselard_pcp``, the panel compensation pipeline of the RGBW OLED timing controller,
-is the repository at the commit tagged ``v1.0``:
+is to be the repository at the commit tagged ``v1.0``, which is not yet tagged (see The release run):
 
 * the RTL (``rtl/``, frozen at commit 7409042) and its testbench (``tb/``), with mutants, coverage
   and the restart and reset tests;
@@ -21,21 +21,29 @@ is the repository at the commit tagged ``v1.0``:
 The release run
 ---------------
 
-``make signoff`` on a clean clone of commit c50a065, on one machine with 7 threads a stage and 14
-for detailed routing, its repair and the ECO's routing step. The stages up to the routing repair ran
-under commit a19b540, whose scripts for them are those of c50a065; the ECO's routing step was run
-again by hand from the same database after its iteration bound changed, and the repeated iterations
-gave the same counts (run record Timing ECO, section The release run's ECO). The GDS and the views
-were then built side by side (``make -j2 gds views``), the views copied into ``views/``, and the
-project's four checks ran beside ``signoff run signoff/baselard_pcp.toml --record``. The clone had no
-locked-limits folder beside it, so sign-off's ``lock`` check was not applicable there; ``signoff
-lock`` in the main checkout passed.
+The candidate for the tag ``v1.0`` is commit 4301d24. ``make signoff`` on a clean clone of that
+commit, with an
+empty ``build/`` and the locked limits beside the clone, ran every stage under ``make`` on one
+machine (7 threads a stage, 14 for detailed routing, its repair and the ECO's routing step): the
+synthesis, floorplan, scan, power grid, placement, trees, global and detailed routing, the routing
+repair, the timing ECO, the GDS and the views, then the project's five checks and ``signoff run
+signoff/baselard_pcp.toml --record``, from 06:05 to 11:08 UTC on 2026-12-26. No stage was run or
+stamped by hand. Its layout repeats, byte for byte in the DEF, that of the previous candidate
+(commit c50a065), whose stage scripts are the same (run record Timing ECO, section The release run
+of 4301d24).
 
-The sign-off run had passed 22 checks and left 7 open (antenna, electrical, slack, routing, clocks,
-lvs, drc) when it was stopped in its faults check. It reached no verdict, and faults and record
-were not judged, so ``runs/signoff.csv`` still holds an earlier run's
-figures. The block is **not signed off**, and this release is not tagged until a clean ``make
-signoff`` of its commit has ended and been recorded.
+Sign-off ended **SIGNOFF FAIL**: 23 checks passed, 8 were open on their pending rows, and the record
+check failed on its own pending row, which had nothing under it once ``--record`` had written the
+run's figures (the row is now removed). The faults check caught five of the six deliberate faults;
+liberty_arc_removed was missed because the model check, started from inside ``make``, read the real
+views rather than the fault's copy, which commit 6daed43 mends (the faults check run alone on the
+release run's build with that commit caught all six). The project's floorplan, scan, reset and
+timing-model checks passed and its clock check failed at ss. The run's figures are in
+``runs/signoff.csv`` and its verdict lines in ``runs/signoff_release_excerpt.txt``, both committed
+after the run. The block is **not signed off**, so ``signoff run --release`` was not run, and
+``v1.0`` is not tagged: the tag waits for a clean ``make signoff`` of a commit with both faults of
+this run mended.
+
 
 Figures
 -------
@@ -61,7 +69,7 @@ Figures
    * - Clock insertion at ss (project's clock check)
      - clk_core 5.520 ns, clk_cfg 4.596 ns, clk_rx 3.240 ns, clk_tx 3.547 ns
    * - Clock skew at ss
-     - clk_core 1.864 ns; the others 0.595 ns or less
+     - clk_core 1.572 ns; the others 0.595 ns or less
    * - Router violations and shorts (sign-off ``routing``)
      - 1,277 rule violations, 329 shorts, no open net
    * - Antenna nets
@@ -72,12 +80,16 @@ Figures
      - 0.08% on VDD and on VSS at 192 mW
    * - Bench throughput
      - 164.91 Mpixel/s against 148.5
+   * - Timing models (project's model check)
+     - ss, tt and ff within their tolerances
 
 Open items
 ----------
 
 Every open item stands in ``signoff/pending`` with its figure and in the README's table. In short:
-the ECO's detailed route stops with 1,350 router violations, and the timing and slew misses gather
-where they lie; 1,316 nets break the antenna rule after three ways of repair were tried; clk_core's
-insertion and skew are over their limits; the cell count is 2.6 times the plan's. The SRAMs have a
-typical Liberty only, so every figure through a macro, the power and the IR drop are estimates.
+the ECO's detailed route stops with 1,350 router violations; the timing and slew misses lie on the
+nets that the ECO changed and its global route detoured round the congestion below the degamma
+tables (run record Timing ECO, section Where sign-off parts from the ECO's timer); 1,316 nets break
+the antenna rule after three ways of repair were tried; clk_core's insertion and skew are over their
+limits; the cell count is 2.6 times the plan's. The SRAMs have a typical Liberty only, so every
+figure through a macro, the power and the IR drop are estimates.

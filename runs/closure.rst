@@ -755,3 +755,75 @@ The routing repair stage then ran on this ``6_final`` for six iterations (``-dro
 a scratch copy of the stage's script, 8 threads, 704 s): 160, 160, 145, 140, 140 and 140 violations,
 written as ``6_2_route``. The timing ECO, the GDS and the full sign-off were not run before the
 session's stop.
+
+Attempts by class
+-----------------
+
+Each class that the release run (``make signoff`` of commit 4301d24) leaves open, the ways that the
+project has tried against it, the best figure that any layout reached and what limits it now.
+Figures name their run; the records hold the reports. The fourth run's ``6_final`` and
+``6_2_route`` figures are sign-off's timing, clocks and electrical checks on that layout before any
+ECO (section Timing of this layout before the ECO above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Class
+     - Attempts (record)
+     - Best figure (run)
+     - What limits it
+   * - Setup at ss
+     - (1) Flow extraction correlated with sign-off and repair margins at placement, tree and
+       global route (``runs/correlation.rst``); (2) curve-table registers moved onto clk_core
+       behind clock gates, an RTL change (``doc/design_review.rst``, Curve tables on clk_core),
+       which removed the clk_cfg-to-clk_core class (third run -3.183 ns, fourth run -1.770 ns);
+       (3) placement screens over the curve tables (routed estimate -2.815 to -2.473 ns); (4) the
+       timing ECO on sign-off's extraction (-2.517 to -0.047 ns in its own timer)
+     - -1.770 ns at the fourth run's ``6_final`` before any ECO; -1.804 ns after the ECO
+       (release run)
+     - the ECO's global route of the nets it changes detours them 4.26 times their half-perimeter
+       round the congestion below the degamma tables (``runs/eco.rst``, Where sign-off parts from
+       the ECO's timer)
+   * - Hold
+     - (1) hold repair after the tree in func and in a shift session; (2) the ECO's hold repair at
+       ss and ff and in shift on sign-off's extraction; (3) delay cells on scan-data pins still
+       short after repair (commit 483c8d7)
+     - -0.327 ns at ss at the fourth run's ``6_final``; -0.743 ns at ss after the ECO (release run)
+     - the ECO's clock repeaters on level-2 nets whose rerouted wires grew (clk_core_level2_0_1
+       from 499 to 593 fF) delay the capture leaves of scan paths in u_white
+   * - Slew and capacitance
+     - (1) repair_design after placement, the tree and global route; (2) the ECO's design repair
+       and long-wire buffers (3,304 to 171 slew misses in its timer); (3) the screens
+     - 1,075 pins over 1 ns at ss (release run), against 3,323 at the fourth run's
+       ``6_final``
+     - the same detoured ECO nets below the degamma tables
+   * - Clock insertion and skew
+     - (1) seven settings of the tree builder; (2) two own trees down to the leaves; (3) the
+       planned upper tree (trunk, level-1 and level-2 buffers, groups) with the builder for the
+       leaves, and the ECO's clock step (``runs/clock_tree.rst``, ``runs/eco.rst``)
+     - clk_core 4.125 ns and 0.228 ns of skew at the tree stage (placement estimate); 5.074 ns
+       routed at the fourth run's ``6_final``; 5.520 ns and 1.572 ns of skew at ss after the ECO
+       (release run)
+     - about 2 ns to cross the 2.9 mm core at ss before the leaves, and the balancing delay
+       chains that the leaves then need; the routed wires add 0.95 ns
+   * - Clock pin slew and port registers
+     - (1) the tree builder's leaf sizes; (2) the ECO's clock step: upsizing, copies of full leaf
+       drivers, repeaters on long clock nets; (3) copies at the same depth for clk_tx (commit
+       84aaf07)
+     - 160.9 ps on 33 pins at tt (release run), against 510.9 ps at the fourth run's ``6_final``
+     - 33 pins on the ECO's rerouted clock nets
+   * - Routing, LVS, DRC
+     - (1) taller band and reset trees (third run); (2) global-route adjustments (overflow 965 to
+       21,191 and more, kept as they were); (3) placement screens (fourth run: 162 violations after
+       20 iterations, 140 after the repair stage); the ECO's routing: incremental global route,
+       full global route, changed nets alone (``runs/eco.rst``)
+     - 140 router violations at the fourth run's ``6_2_route`` before any ECO
+     - the ECO's reroute, which starts from about 60,000 violations among the routed wires and is
+       bounded at iteration 9
+   * - Antennas
+     - (1) diodes after the routing stage's detailed route (ce86593); (2) diodes with every cell
+       locked in the ECO (fourth run); (3) diodes and jumpers on the global-route guides (5 nets
+       left on the guides; its detailed route was cut off)
+     - 1,316 nets (release run)
+     - the ECO repairs a residue of 100 nets only; the guide-stage repair is not in the flow

@@ -399,3 +399,58 @@ iterations for the changed nets, with the detailed router settling the overflow;
 global routing of the changed nets (the routing step loads no timing, GRT-0300); keeping the ECO's
 new cells out of the congested region; or a second ECO round on the routed result with sign-off's
 extraction, limited to sizing.
+
+The release run of 4301d24
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` on a clean clone of commit 4301d24, with an empty ``build/`` and the locked limits
+beside the clone, from 06:05 to 11:08 UTC on 2026-12-26, 7 threads a stage and 14 for detailed
+routing, its repair and the ECO's routing step. No stage was run or stamped by hand. Since commit
+c50a065 only the views' SPEF divider, the clock and model checks and the ``signoff`` target (which
+now runs ``make check-model`` as well) have changed, so every stage to the ECO repeated the
+previous candidate figure for figure, and ``7_eco.def`` came out byte for byte the same:
+
+- stage times: synthesis 137 s, placement 1,290 s, tree 1,201 s, global route 351 s (-2.473 ns
+  estimated setup, 728 overflow units), routing 6,971 s (152,720 violations after iteration 0,
+  1,076 after iteration 10), repair 773 s (847), ECO 3,728 s (its detailed route 2,845 s: 59,567
+  violations after iteration 0, 1,350 after iteration 9; 1,316 antenna nets, repair skipped), GDS
+  14 s, views 372 s. Placement and the tree ran slower than in the previous run while scratch
+  sessions shared the machine.
+- ECO steps as before: clock_tt 72 drivers upsized, 18 copies, 12 repeaters; func_ss setup
+  -2.517 ns to -0.047 ns and hold to +0.112 ns in its own timer; func_ff hold +0.030 ns after
+  mending; shift hold +0.382 ns at ss and +0.101 ns at ff.
+- the views equal the committed ones (sign-off's ``rebuilt`` passed on all 8), and the views'
+  session read every net of its SPEF (no warning 1650).
+
+The project's checks in the run: floorplan check PASS (42.9%), scan check PASS, reset check PASS,
+model check PASS at ss, tt and ff (worst at ss: setup +0.338 ns at cfg_awvalid against 0.727 ns,
+hold +0.200 ns at rx_pixel0[22] against 0.404 ns, clk_core latency -0.249 ns against 0.364 ns),
+clock check FAIL (at ss clk_core 5.520 ns and 1.572 ns of skew, clk_cfg 4.596 ns, clk_tx 3.547 ns,
+clk_rx 3.240 ns and 0.595 ns; at ff all pass, clk_core 1.999 ns and 0.560 ns). With every clock
+net now read from the SPEF, clk_core's skew fell from the 1.864 ns at ss and 0.678 ns at ff that
+the previous SPEF gave on the same layout.
+
+``signoff run signoff/baselard_pcp.toml --record`` then ended **SIGNOFF FAIL** (excerpt in
+``runs/signoff_release_excerpt.txt``, figures in ``runs/signoff.csv``, both from this run):
+
+- Passed (23): lock (the locked limits beside the clone were compared), rebuilt (8 of 8), design,
+  size, structure, placement, equiv, grid, bench, macros, crossings, coverage, gatesim, mutants,
+  parasitics, corners, power, ir, exceptions, constrained, sdc, rtl and goals; frozen and levels
+  not applicable. Recovery and removal pass at every corner in both modes.
+- Open, each on its pending row, with the previous candidate's figures to the last digit: slack
+  (setup -1.804 ns at ss, 200 of 29,815 endpoints; hold -0.743 ns at ss, -0.533 ns at tt, -0.360 ns
+  at ff), electrical (1,075 slew pins at ss), clocks (160.9 ps at tt on 33 pins; port registers
+  0.520 ns in func and 1.599 ns in shift), routing (1,277 rule violations, 329 shorts), lvs (81
+  shorts, 57 wires at an SRAM's edge), drc (121 m1.2, 68 m2.2 and smaller counts), antenna (1,316).
+- faults: 5 of 6 caught. liberty_arc_removed was not: the fault's copy had its model cut, but the
+  model check, started from inside ``make signoff``, took the absolute BUILD that make exports and
+  read the real views, passed, and did not print the expected line. The check now finds the project
+  from its own place (commit 6daed43); the faults check run alone with it on the release run's
+  build, with the paths that make exports set as make sets them (``signoff run
+  signoff/baselard_pcp.toml --only faults``, 727 s), caught all six and failed only on the fault's
+  pending row, since removed.
+- record: failed on a stale pending row. ``--record`` wrote the run's figures, so the record check
+  had nothing to fail, and sign-off fails a pending row with nothing under it ("nothing fails under
+  the pending row baselard_pcp:record: remove the row"). Without that row the run would have
+  ended SIGNOFF OPEN. The row is gone.
+

@@ -349,6 +349,17 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 1,277 rule violations and 329 shorts in sign-off's routing check
      - 100,043 after synthesis
      - not read (the run's record was not written)
+   * - 4301d24 (``make signoff`` in a clean clone, empty ``build/``, every stage under ``make``)
+     - release run: every stage repeated c50a065's layout (``7_eco.def`` byte for byte the same);
+       views read every clock net; project's checks (model check added); sign-off ended SIGNOFF
+       FAIL on a stale pending row, faults 5 of 6 (``eco.rst``, The release run of 4301d24)
+     - -1.804 (sign-off; -0.047 in the ECO's own timer)
+     - -133.8 (sign-off)
+     - -0.743 at ss, -0.360 at ff (sign-off)
+     - 728 at global routing
+     - 1,277 rule violations and 329 shorts in sign-off's routing check
+     - 100,043 after synthesis (sign-off counts 100,034)
+     - 1.10 cells (sign-off, ``runs/signoff.csv``)
 
 Records
 -------
