@@ -7,27 +7,29 @@ cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
 The block is **not signed off**, and release 1.0 is **not tagged**. The release candidate is commit
-4301d24. `make signoff` on a clean clone of that commit, with an empty `build/`, ran every stage from synthesis to the timing
-ECO, the GDS, the views, the project's five checks and `signoff run`, which ended **SIGNOFF FAIL**
-(`runs/signoff_release_excerpt.txt`, `runs/signoff.csv`; run record Timing ECO, section The
-release run of 4301d24). It failed on one stale pending row (record, whose check had nothing to fail
-once `--record` wrote the run's figures; the row is removed) and would otherwise have ended SIGNOFF
-OPEN. Recovery, removal, the restart test, the reset tests, gate-level
+4301d24. `make signoff` on a clean clone of that commit, with an empty `build/`, ran every stage
+from synthesis to the timing ECO, the GDS, the views, the project's five checks and `signoff run`,
+which ended **SIGNOFF FAIL** (`runs/signoff_release_excerpt.txt`, `runs/signoff.csv`; run record
+Timing ECO, section The release run of 4301d24). It failed on one stale pending row (record, whose
+check had nothing to fail once `--record` wrote the run's figures; the row is removed) and would
+otherwise have ended SIGNOFF OPEN. Recovery, removal, the restart test, the reset tests, gate-level
 simulation, equivalence, crossings, parasitics, power, IR drop, the rebuilt views and the locked
 limits passed, and five of the six deliberate faults were caught: the sixth, liberty_arc_removed,
 was missed because the model check took make's exported build path and read the real views instead
-of the fault's copy (fixed in commit 6daed43, after which the faults check run alone on this run's build caught all six). Open are setup (-1.804 ns at ss through the regamma curve tables), hold
+of the fault's copy (fixed in commit 6daed43, after which the faults check run alone on this run's
+build caught all six). Open are setup (-1.804 ns at ss through the regamma curve tables), hold
 (-0.743 ns at ss on scan-data pins in u_white), slew on 1,075 pins at ss, clock pin slew (160.9 ps
-at tt on 33 pins) and two port-register spreads, 1,316 antenna nets, and the 1,350 router
-violations that the ECO's bounded detailed route left (sign-off counts 1,277 rule violations and
-329 shorts), with the LVS shorts and DRC errors at them. The ECO's own timer read -0.047 ns of
-setup and +0.112 ns of hold before its route; its global route sends the nets it changed round the
-congestion below the degamma tables at 4.26 times their half-perimeter (median), and the worst
-setup and hold paths of the sign-off run through such nets (`runs/eco.rst`, section Where sign-off parts from the ECO's timer). The
-requirements' hand-off condition (recovery, removal and the restart test met) holds for what those
-checks judge, but the block is not signed off, so the hand-off goes on from this best routed
-database as the requirements allow. The tag `v1.0` waits for a clean `make signoff` of a commit
-with both faults of the run mended.
+at tt on 33 pins) and two port-register spreads, 1,316 antenna nets, and the 1,350 router violations
+that the ECO's bounded detailed route left (sign-off counts 1,277 rule violations and 329 shorts),
+with the LVS shorts and DRC errors at them. The ECO's own timer read -0.047 ns of setup and +0.112
+ns of hold before its route; its global route sends the nets it changed round the congestion below
+the degamma tables at 4.26 times their half-perimeter (median), and the worst setup and hold paths
+of the sign-off run through such nets (`runs/eco.rst`, section Where sign-off parts from the ECO's
+timer). The requirements' hand-off condition (recovery, removal and the restart test met) holds for
+what those checks judge, but the block is not signed off, so the hand-off goes on from this best
+routed database as the requirements allow. The tag `v1.0` waits for a clean `make signoff` of a
+commit with the run's two misses mended (the stale row and the model check's build path), both now
+on main.
 `views/` holds the release run's LEF, Liberty models, SDC files and pin order.
 
 ![Routed layout of the release run](runs/routed_release.png)
