@@ -14,8 +14,8 @@ Views
 ``make views`` writes the hand-off views into ``build/flow/views`` from the timing ECO's database
 ``7_eco``, in one OpenROAD session per corner (``flow/scripts/views.tcl``), and ``make gds`` writes
 ``build/flow/7_eco.gds`` (``flow/scripts/gds.py``). The LEF, the Liberty models, the SDC files and
-the pin order of the release run (``make signoff`` on a clean checkout of commit 4301d24, run record
-Timing ECO, section The release run of 4301d24) are committed under ``views/``. Each file begins with a
+the pin order of the release run (``make signoff`` on a clean checkout of commit 1bb6811, tagged v1.0, run record
+Timing ECO, section The release run of 1bb6811) are committed under ``views/``. Each file begins with a
 line that names its generator. The table gives what the hand-off holds.
 
 .. list-table::
@@ -197,8 +197,8 @@ below.
      - 0.047 ns over at ss
 
 These figures are from the project's clock check (``make check-clocks``) in the release run of
-commit 4301d24, on its ``7_eco`` with the calibre extraction that the views carry (run record Timing
-ECO, section The release run of 4301d24). Its views' SPEF names the bar as its hierarchy divider, so
+commit 1bb6811, on its ``7_eco`` with the calibre extraction that the views carry (run record Timing
+ECO, section The release run of 1bb6811). Its views' SPEF names the bar as its hierarchy divider, so
 that the clock nets that the tree builder named with a slash (the curve-table leaves, such as
 ``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) are read with their wires; the previous
 candidate's SPEF named the slash, lost those nets when read back (OpenSTA warning 1650), and gave
@@ -485,7 +485,7 @@ Power
 
 The block has one supply, VDD, returned on VSS, both on the met5 pins. The figures below come from
 sign-off's ``power`` and ``ir`` checks on the release run's ``7_eco`` (run record Timing ECO, section
-The release run of 4301d24). The power is that of the workload simulated
+The release run of 1bb6811). The power is that of the workload simulated
 on the final netlist with its parasitics, at ss_100C_1v60, with 8 mW charged to each SRAM macro. It
 rests on the SRAM's typical-only model and leaves out glitch power, so the figures are estimates.
 
@@ -518,7 +518,7 @@ Known limits
 ------------
 
 The block is not signed off. The figures here come from the release run's ``7_eco`` (``make
-signoff`` of commit 4301d24; run record Timing ECO, section The release run of 4301d24), whose sign-off
+signoff`` of commit 1bb6811; run record Timing ECO, section The release run of 1bb6811), whose sign-off
 verdict and open items are in the README and in the release note (``doc/release_1.0.rst``). These
 open items affect integration.
 

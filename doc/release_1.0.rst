@@ -5,7 +5,7 @@ What the release holds
 ----------------------
 
 Release 1.0 of ``baselard_pcp``, the panel compensation pipeline of the RGBW OLED timing controller,
-is to be the repository at the commit tagged ``v1.0``, which is not yet tagged (see The release run):
+is the repository at the commit tagged ``v1.0``, commit 1bb6811 (see The release run):
 
 * the RTL (``rtl/``, frozen at commit 7409042) and its testbench (``tb/``), with mutants, coverage
   and the restart and reset tests;
@@ -21,28 +21,23 @@ is to be the repository at the commit tagged ``v1.0``, which is not yet tagged (
 The release run
 ---------------
 
-The candidate for the tag ``v1.0`` is commit 4301d24. ``make signoff`` on a clean clone of that
-commit, with an
-empty ``build/`` and the locked limits beside the clone, ran every stage under ``make`` on one
+The tag ``v1.0`` stands on commit 1bb6811. ``make signoff`` on a clean clone of that commit, with
+an empty ``build/`` and the locked limits beside the clone, ran every stage under ``make`` on one
 machine (7 threads a stage, 14 for detailed routing, its repair and the ECO's routing step): the
 synthesis, floorplan, scan, power grid, placement, trees, global and detailed routing, the routing
 repair, the timing ECO, the GDS and the views, then the project's five checks and ``signoff run
-signoff/baselard_pcp.toml --record``, from 06:05 to 11:08 UTC on 2026-12-26. No stage was run or
-stamped by hand. Its layout repeats, byte for byte in the DEF, that of the previous candidate
-(commit c50a065), whose stage scripts are the same (run record Timing ECO, section The release run
-of 4301d24).
+signoff/baselard_pcp.toml --record``, from 11:53 to 17:00 UTC on 2026-12-26. No stage was run or
+stamped by hand. Its layout repeats, byte for byte in the DEF, that of the earlier release run of
+commit 4301d24 (run record Timing ECO, sections The release run of 4301d24 and The release run of
+1bb6811). The records of this run (``runs/``, the README, this note and ``signoff/pending``) were
+committed after the tag.
 
-Sign-off ended **SIGNOFF FAIL**: 23 checks passed, 8 were open on their pending rows, and the record
-check failed on its own pending row, which had nothing under it once ``--record`` had written the
-run's figures (the row is now removed). The faults check caught five of the six deliberate faults;
-liberty_arc_removed was missed because the model check, started from inside ``make``, read the real
-views rather than the fault's copy, which commit 6daed43 mends (the faults check run alone on the
-release run's build with that commit caught all six). The project's floorplan, scan, reset and
-timing-model checks passed and its clock check failed at ss. The run's figures are in
-``runs/signoff.csv`` and its verdict lines in ``runs/signoff_release_excerpt.txt``, both committed
-after the run. The block is **not signed off**, so ``signoff run --release`` was not run, and
-``v1.0`` is not tagged: the tag waits for a clean ``make signoff`` of a commit with both faults of
-this run mended.
+Sign-off ended **SIGNOFF OPEN**: 24 checks passed, among them the six deliberate faults, the
+rebuilt views and the locked limits; 7 were open on their pending rows (routing, antenna, drc, lvs,
+slack, clocks, electrical) and none failed. The project's floorplan, scan, reset and timing-model
+checks passed and its clock check failed at ss. The run's figures are in ``runs/signoff.csv`` and
+its verdict lines in ``runs/signoff_release_excerpt.txt``. The block is **not signed off**, so
+``signoff run --release`` was not run.
 
 
 Figures
@@ -89,7 +84,8 @@ Open items
 Every open item stands in ``signoff/pending`` with its figure and in the README's table. In short:
 the ECO's detailed route stops with 1,350 router violations; the timing and slew misses lie on the
 nets that the ECO changed and its global route detoured round the congestion below the degamma
-tables (run record Timing ECO, section Where sign-off parts from the ECO's timer); 1,316 nets break
+tables, and shorter guides for them did not route (run record Timing ECO, section Where sign-off
+parts from the ECO's timer); 1,316 nets break
 the antenna rule after three ways of repair were tried; clk_core's insertion and skew are over their
 limits; the cell count is 2.6 times the plan's. The SRAMs have a typical Liberty only, so every
 figure through a macro, the power and the IR drop are estimates.

@@ -759,7 +759,7 @@ session's stop.
 Attempts by class
 -----------------
 
-Each class that the release run (``make signoff`` of commit 4301d24) leaves open, the ways that the
+Each class that the release run (``make signoff`` of commit 1bb6811, which repeats the layout of 4301d24) leaves open, the ways that the
 project has tried against it, the best figure that any layout reached and what limits it now.
 Figures name their run; the records hold the reports. The fourth run's ``6_final`` and
 ``6_2_route`` figures are sign-off's timing, clocks and electrical checks on that layout before any
@@ -779,7 +779,11 @@ ECO (section Timing of this layout before the ECO above).
        behind clock gates, an RTL change (``doc/design_review.rst``, Curve tables on clk_core),
        which removed the clk_cfg-to-clk_core class (third run -3.183 ns, fourth run -1.770 ns);
        (3) placement screens over the curve tables (routed estimate -2.815 to -2.473 ns); (4) the
-       timing ECO on sign-off's extraction (-2.517 to -0.047 ns in its own timer)
+       timing ECO on sign-off's extraction (-2.517 to -0.047 ns in its own timer); (5) the ECO's
+       global route of the changed nets without congestion iterations, for guides at 1.37 times
+       their half-perimeter in place of 4.26 (its detailed route stood at 16,720 violations after
+       iteration 6 against 2,046, and was stopped; ``runs/eco.rst``, Where sign-off parts from the
+       ECO's timer)
      - -1.770 ns at the fourth run's ``6_final`` before any ECO; -1.804 ns after the ECO
        (release run)
      - the ECO's global route of the nets it changes detours them 4.26 times their half-perimeter
@@ -817,7 +821,8 @@ ECO (section Timing of this layout before the ECO above).
      - (1) taller band and reset trees (third run); (2) global-route adjustments (overflow 965 to
        21,191 and more, kept as they were); (3) placement screens (fourth run: 162 violations after
        20 iterations, 140 after the repair stage); the ECO's routing: incremental global route,
-       full global route, changed nets alone (``runs/eco.rst``)
+       full global route, changed nets alone, changed nets alone without congestion iterations
+       (``runs/eco.rst``)
      - 140 router violations at the fourth run's ``6_2_route`` before any ECO
      - the ECO's reroute, which starts from about 60,000 violations among the routed wires and is
        bounded at iteration 9

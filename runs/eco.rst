@@ -388,16 +388,44 @@ The global route makes the detours; the detailed router shortens them (median 0.
 route's length). The same global route with ``-congestion_iterations 0`` gave those nets 1.37 times their half-perimeter (u_degamma/_09263_
 1,090 um) and 914,871 um in all against 1,568,342 um, with 18,691 overflow units against 2,916:
 the iterations that remove overflow send the changed nets round the region below the degamma
-tables, where the routed wires leave the global router almost no capacity. Whether the detailed
-router settles the larger overflow of the shorter guides in its bound of ten iterations has not
-been run.
+tables, where the routed wires leave the global router almost no capacity.
+
+The detailed router does not settle the shorter guides' overflow. A scratch session ran the ECO's
+routing step on the release run's ``7_3_shift`` (the database of 4301d24, which 1bb6811 repeats),
+with only ``-congestion_iterations 15`` changed to ``0``, on 7 threads at the lowest priority beside
+the release run of 1bb6811 (so its times are not comparable). Its global route gave the same
+914,871 um and 18,691 overflow units (5,256 on met1, 3,657 on met2, 6,886 on met3, 2,892 on met4),
+and the detailed router's counts were, after each iteration, against the release runs' route of
+the same nets on the guides of 15 congestion iterations:
+
+========= ============================= ==============================
+iteration ``-congestion_iterations 0``  ``-congestion_iterations 15``
+========= ============================= ==============================
+0         73,032                        59,567
+1         37,615                        15,948
+2         35,491                        13,667
+3         27,351                        6,206
+4         22,657                        3,643
+5         19,046                        2,360
+6         16,720                        2,046
+9         not run                       1,350
+========= ============================= ==============================
+
+After iteration 6 it stood at 8.2 times the count of the release runs, falling by about 12% an
+iteration, so it could not come near 1,350 within the bound of ten iterations, and it was stopped
+there; its timing was not extracted, since a layout with some 15,000 shorts gives sign-off no
+figure to compare. Shorter guides on the routed wires' leftover capacity move the congestion from
+the global router to the detailed router, which rips up the routed wires of the region below the
+degamma tables as well. The congestion itself, which the placement of that region leaves, has to
+fall before the ECO's nets can be routed short.
 
 So the difference between -0.047 ns and -1.804 ns lies in a few hundred of the ECO's own nets,
 which its global route sends three to ten times their length round the congestion, and whose
-placement estimate does not see the detour. Ways to close it, not yet run: fewer congestion
-iterations for the changed nets, with the detailed router settling the overflow; timing-driven
-global routing of the changed nets (the routing step loads no timing, GRT-0300); keeping the ECO's
-new cells out of the congested region; or a second ECO round on the routed result with sign-off's
+placement estimate does not see the detour. Fewer congestion iterations for the changed nets was
+run and does not converge (above). Ways to close it, not yet run: timing-driven global routing of
+the changed nets (the routing step loads no timing, GRT-0300); keeping the ECO's new cells out of
+the congested region, or less cell density below the degamma tables at placement so that the
+region has capacity left after routing; or a second ECO round on the routed result with sign-off's
 extraction, limited to sizing.
 
 The release run of 4301d24
@@ -454,3 +482,44 @@ the previous SPEF gave on the same layout.
   the pending row baselard_pcp:record: remove the row"). Without that row the run would have
   ended SIGNOFF OPEN. The row is gone.
 
+
+The release run of 1bb6811
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff`` on a clean clone of commit 1bb6811, with an empty ``build/`` and the locked limits
+beside the clone, from 11:53 to 17:00 UTC on 2026-12-26, 7 threads a stage and 14 for detailed
+routing, its repair and the ECO's routing step. No stage was run or stamped by hand. Since commit
+4301d24 only the model check's way of finding the project and the records have changed, so every
+stage repeated the previous release run: ``6_final.def``, the ECO's ``7_3_shift.odb`` and
+``7_eco.def`` came out byte for byte the same.
+
+- stage times: synthesis 128 s, placement 927 s, tree 993 s, global route 354 s, routing 6,893 s,
+  repair 844 s, ECO 3,900 s (its detailed route again 59,567 violations after iteration 0 and 1,350
+  after iteration 9), GDS 16 s, views 478 s. A scratch session of the ECO's routing step (above,
+  Where sign-off parts from the ECO's timer) ran at the lowest priority beside it until the ECO
+  began.
+- the project's checks: floorplan check PASS (42.9%), scan check PASS (eight chains of 1,533 or
+  1,534 flops, 0.07%), reset check PASS, model check PASS at ss, tt and ff (worst at ss: setup
+  +0.338 ns at cfg_awvalid against 0.727 ns, hold +0.200 ns at rx_pixel0[22] against 0.404 ns,
+  clk_core latency -0.249 ns against 0.364 ns), clock check FAIL (at ss clk_core 5.520 ns and
+  1.572 ns of skew, clk_cfg 4.596 ns, clk_tx 3.547 ns, clk_rx 3.240 ns and 0.595 ns; at ff all
+  pass, clk_core 1.999 ns and 0.560 ns).
+
+``signoff run signoff/baselard_pcp.toml --record`` then ended **SIGNOFF OPEN** (excerpt in
+``runs/signoff_release_excerpt.txt``; ``--record`` wrote ``runs/signoff.csv`` equal, figure for
+figure, to the one committed from the release run of 4301d24):
+
+- Passed (24): lock (the locked limits beside the clone were compared), rebuilt (8 of 8), design,
+  size, structure, placement, equiv, grid, bench, macros, crossings, coverage, gatesim, mutants,
+  parasitics, corners, power, ir, exceptions, constrained, sdc, rtl, goals and faults (6 of 6, 755
+  s: the model check now reads the fault's copy of the views and catches liberty_arc_removed);
+  frozen, levels and record not applicable. Recovery and removal pass at every corner in both
+  modes.
+- Open, each on its pending row, with the figures of the release run of 4301d24 to the last digit:
+  slack (setup -1.804 ns at ss, 200 of 29,815 endpoints; hold -0.743 ns at ss, -0.533 ns at tt,
+  -0.360 ns at ff), electrical (1,075 slew pins at ss), clocks (160.9 ps at tt on 33 pins; port
+  registers 0.520 ns in func and 1.599 ns in shift), routing (1,277 rule violations, 329 shorts),
+  lvs (81 shorts, 57 wires at an SRAM's edge), drc (121 m1.2, 68 m2.2 and smaller counts), antenna
+  (1,316).
+- Failed: none. The block is not signed off, so ``signoff run --release`` was not run. Commit
+  1bb6811 is tagged ``v1.0`` as the commit whose clean ``make signoff`` this records.

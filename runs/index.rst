@@ -360,6 +360,18 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 1,277 rule violations and 329 shorts in sign-off's routing check
      - 100,043 after synthesis (sign-off counts 100,034)
      - 1.10 cells (sign-off, ``runs/signoff.csv``)
+   * - 1bb6811 (``make signoff`` in a clean clone, empty ``build/``, every stage under ``make``;
+       tagged ``v1.0``)
+     - release run: every stage repeated 4301d24's layout (``6_final.def``, ``7_3_shift.odb`` and
+       ``7_eco.def`` byte for byte the same); sign-off ended SIGNOFF OPEN, faults 6 of 6, no check
+       failed (``eco.rst``, The release run of 1bb6811)
+     - -1.804 (sign-off; -0.047 in the ECO's own timer)
+     - -133.8 (sign-off)
+     - -0.743 at ss, -0.360 at ff (sign-off)
+     - 728 at global routing
+     - 1,277 rule violations and 329 shorts in sign-off's routing check
+     - 100,043 after synthesis (sign-off counts 100,034)
+     - 1.10 cells (sign-off, ``runs/signoff.csv``)
 
 Records
 -------

@@ -6,30 +6,25 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**, and release 1.0 is **not tagged**. The release candidate is commit
-4301d24. `make signoff` on a clean clone of that commit, with an empty `build/`, ran every stage
-from synthesis to the timing ECO, the GDS, the views, the project's five checks and `signoff run`,
-which ended **SIGNOFF FAIL** (`runs/signoff_release_excerpt.txt`, `runs/signoff.csv`; run record
-Timing ECO, section The release run of 4301d24). It failed on one stale pending row (record, whose
-check had nothing to fail once `--record` wrote the run's figures; the row is removed) and would
-otherwise have ended SIGNOFF OPEN. Recovery, removal, the restart test, the reset tests, gate-level
-simulation, equivalence, crossings, parasitics, power, IR drop, the rebuilt views and the locked
-limits passed, and five of the six deliberate faults were caught: the sixth, liberty_arc_removed,
-was missed because the model check took make's exported build path and read the real views instead
-of the fault's copy (fixed in commit 6daed43, after which the faults check run alone on this run's
-build caught all six). Open are setup (-1.804 ns at ss through the regamma curve tables), hold
-(-0.743 ns at ss on scan-data pins in u_white), slew on 1,075 pins at ss, clock pin slew (160.9 ps
-at tt on 33 pins) and two port-register spreads, 1,316 antenna nets, and the 1,350 router violations
-that the ECO's bounded detailed route left (sign-off counts 1,277 rule violations and 329 shorts),
-with the LVS shorts and DRC errors at them. The ECO's own timer read -0.047 ns of setup and +0.112
-ns of hold before its route; its global route sends the nets it changed round the congestion below
-the degamma tables at 4.26 times their half-perimeter (median), and the worst setup and hold paths
-of the sign-off run through such nets (`runs/eco.rst`, section Where sign-off parts from the ECO's
-timer). The requirements' hand-off condition (recovery, removal and the restart test met) holds for
-what those checks judge, but the block is not signed off, so the hand-off goes on from this best
-routed database as the requirements allow. The tag `v1.0` waits for a clean `make signoff` of a
-commit with the run's two misses mended (the stale row and the model check's build path), both now
-on main.
+The block is **not signed off**. Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
+on a clean clone of that commit, with an empty `build/`, ran every stage from synthesis to the
+timing ECO, the GDS, the views, the project's five checks and `signoff run`, which ended **SIGNOFF
+OPEN** with no failing check (`runs/signoff_release_excerpt.txt`, `runs/signoff.csv`; run record
+Timing ECO, section The release run of 1bb6811). Its layout repeats byte for byte that of the
+previous release run (commit 4301d24). Recovery, removal, the restart test, the reset tests,
+gate-level simulation, equivalence, crossings, parasitics, power, IR drop, the rebuilt views, the
+locked limits and all six deliberate faults passed. Open are setup (-1.804 ns at ss through the
+regamma curve tables), hold (-0.743 ns at ss on scan-data pins in u_white), slew on 1,075 pins at
+ss, clock pin slew (160.9 ps at tt on 33 pins) and two port-register spreads, 1,316 antenna nets,
+and the 1,350 router violations that the ECO's bounded detailed route left (sign-off counts 1,277
+rule violations and 329 shorts), with the LVS shorts and DRC errors at them. The ECO's own timer
+read -0.047 ns of setup and +0.112 ns of hold before its route; its global route sends the nets it
+changed round the congestion below the degamma tables at 4.26 times their half-perimeter (median),
+and the worst setup and hold paths of the sign-off run through such nets; routing them on shorter
+guides left the detailed router at 16,720 violations after iteration 6 (`runs/eco.rst`, section
+Where sign-off parts from the ECO's timer). The requirements' hand-off condition (recovery, removal
+and the restart test met) holds for what those checks judge, but the block is not signed off, so
+the hand-off goes on from this best routed database as the requirements allow.
 `views/` holds the release run's LEF, Liberty models, SDC files and pin order.
 
 ![Routed layout of the release run](runs/routed_release.png)
@@ -40,45 +35,45 @@ Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO
 ## Targets and results
 
 Routed and sign-off figures come from `signoff run` in the release run (`make signoff` of commit
-4301d24) and from the project's checks in the same run (`make check-floorplan`, `check-scan`,
+1bb6811) and from the project's checks in the same run (`make check-floorplan`, `check-scan`,
 `check-clocks`, `check-reset`, `check-model`). Bench, mutant, coverage and gate-level figures come
-from the same sign-off run. The layout of this run repeats, figure for figure, that of the previous
-candidate (commit c50a065), whose stage scripts are the same.
+from the same sign-off run. The layout of this run repeats, figure for figure, those of the release
+run of 4301d24 and of the earlier candidate c50a065, whose stage scripts are the same.
 RTL is frozen at commit 7409042: later RTL changes need a reason from a report, a review or a
 failing test.
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s | bench `test=workload`, release run (4301d24) | met |
-| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist | sign-off `bench`, `gatesim`, release run (4301d24) | met in simulation |
-| Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, release run (4301d24) | met in simulation |
-| Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (4301d24) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, release run (4301d24) | met |
+| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s | bench `test=workload`, release run (1bb6811) | met |
+| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist | sign-off `bench`, `gatesim`, release run (1bb6811) | met in simulation |
+| Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, release run (1bb6811) | met in simulation |
+| Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (1bb6811) | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, release run (1bb6811) | met |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches (CI trial of 2dbac72, same RTL and bench); passes in the release run | sign-off `coverage` | met |
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells | synthesis of 7409042 | below the size check; 2.6 times the plan, open |
-| Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (4301d24) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
+| Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (1bb6811) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
-| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation passes | `make check-scan`, release run (4301d24) | met |
-| Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing | sign-off `slack`, release run (4301d24) | missed |
-| Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer | sign-off `slack`, release run (4301d24) | missed |
-| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (4301d24) | met |
-| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.520 ns, clk_cfg 4.596 ns, clk_rx 3.240 ns, clk_tx 3.547 ns | `make check-clocks`, release run (4301d24) | missed on clk_core, clk_cfg and clk_tx |
+| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation passes | `make check-scan`, release run (1bb6811) | met |
+| Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing | sign-off `slack`, release run (1bb6811) | missed |
+| Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer | sign-off `slack`, release run (1bb6811) | missed |
+| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (1bb6811) | met |
+| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.520 ns, clk_cfg 4.596 ns, clk_rx 3.240 ns, clk_tx 3.547 ns | `make check-clocks`, release run (1bb6811) | missed on clk_core, clk_cfg and clk_tx |
 | Clock skew | 0.6 ns per domain | clk_core 1.572 ns at ss and 0.560 ns at ff; clk_rx 0.595 ns, clk_tx 0.542 ns, clk_cfg 0.187 ns at ss (every clock net read from the views' SPEF) | same | missed on clk_core at ss |
-| Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins | sign-off `clocks`, release run (4301d24) | missed by 10.9 ps |
-| Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.520 ns at ss (2 of 15), shift 1.599 ns (1 of 12,266); clk_tx passes | sign-off `clocks`, release run (4301d24) | missed on two items |
-| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open | `make grt`, sign-off `routing`, release run (4301d24) | missed |
-| Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (4301d24) | met, estimate |
-| LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (4301d24) | missed |
-| DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (4301d24) | open |
-| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; three ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`) | sign-off `antenna`, release run (4301d24) | missed |
-| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss | sign-off `electrical`, release run (4301d24) | missed |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (4301d24) | met |
-| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (4301d24) | met |
-| Crossings, structure | every crossing listed and clean | both pass | sign-off `crossings`, `structure`, release run (4301d24) | met |
-| Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, release run (4301d24) | met |
+| Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins | sign-off `clocks`, release run (1bb6811) | missed by 10.9 ps |
+| Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.520 ns at ss (2 of 15), shift 1.599 ns (1 of 12,266); clk_tx passes | sign-off `clocks`, release run (1bb6811) | missed on two items |
+| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open | `make grt`, sign-off `routing`, release run (1bb6811) | missed |
+| Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (1bb6811) | met, estimate |
+| LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (1bb6811) | missed |
+| DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (1bb6811) | open |
+| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; three ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`) | sign-off `antenna`, release run (1bb6811) | missed |
+| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss | sign-off `electrical`, release run (1bb6811) | missed |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (1bb6811) | met |
+| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (1bb6811) | met |
+| Crossings, structure | every crossing listed and clean | both pass | sign-off `crossings`, `structure`, release run (1bb6811) | met |
+| Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, release run (1bb6811) | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 2dbac72) | met |
-| Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.338 ns at cfg_awvalid (limit 0.727), hold +0.200 ns at rx_pixel0[22] (limit 0.404), clk_core latency -0.249 ns (limit 0.364), at ss | `make check-model`, release run (4301d24) | met |
-| Deliberate faults | each caught by a check | 5 of 6 in the release run; liberty_arc_removed missed since the model check read the real views from inside make (fixed in 6daed43; run alone on the release build with it: 6 of 6) | sign-off `faults`, release run (4301d24) | open |
+| Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.338 ns at cfg_awvalid (limit 0.727), hold +0.200 ns at rx_pixel0[22] (limit 0.404), clk_core latency -0.249 ns (limit 0.364), at ss | `make check-model`, release run (1bb6811) | met |
+| Deliberate faults | each caught by a check | 6 of 6 | sign-off `faults`, release run (1bb6811) | met |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
