@@ -77,6 +77,8 @@ Figures
      - 164.91 Mpixel/s against 148.5
    * - Timing models (project's model check)
      - ss, tt and ff within their tolerances
+   * - Deliberate faults (sign-off ``faults``)
+     - 6 of 6 caught
 
 Open items
 ----------
