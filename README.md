@@ -29,6 +29,9 @@ the hand-off goes on from this best routed database as the requirements allow.
 
 ![Routed layout of the release run](runs/routed_release.png)
 
+The picture is drawn by `scripts/layout_picture.py` (as `make routed-picture` runs it) from the
+`7_eco.def` of the release run of 1bb6811.
+
 Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO),
 `runs/routed_fourth.png` and `runs/routed.png` (commit abd529c).
 
