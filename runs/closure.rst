@@ -756,6 +756,113 @@ a scratch copy of the stage's script, 8 threads, 704 s): 160, 160, 145, 140, 140
 written as ``6_2_route``. The timing ECO, the GDS and the full sign-off were not run before the
 session's stop.
 
+Antennas on the guides, routed through the ECO
+----------------------------------------------
+
+A trial put the repair on the guides into the global-route stage: after the global route,
+``check_antennas``, ``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+-allow_congestion``, ``check_antennas`` and ``check_placement``, with the tie cells' padding that
+the stage already sets. It ran ``make eco`` and then ``make gds views`` in a scratch build that
+took the release run's databases up to ``4_cts.odb`` (stamps equal, so the placement and the tree
+are the release run's), on the release run's scripts with this change alone, so every stage from
+the global route ran under ``make``. The global route repeated the release run's (728 overflow
+units, 281 s against 283 s), and the repair repeated the rounds of the probe above to the diode:
+7,442 diodes and 869 jumpers in 213 s, 5 nets over the rule on the
+guides.
+
+The routing stage's detailed router, against the release run's, violations after each iteration:
+
+========= ======= ======= ======= ====== ====== ====== ===== ===== ===== ===== =====
+iteration 0       1       2       3      4      5      6     7     8     9     10
+========= ======= ======= ======= ====== ====== ====== ===== ===== ===== ===== =====
+release   152,720 107,822 103,642 41,061 19,319 9,837  6,015 4,382 3,069 2,259 1,076
+trial     163,688 119,841 113,836 44,683 19,403 10,259 6,772 4,733 3,758 2,715 1,303
+========= ======= ======= ======= ====== ====== ====== ===== ===== ===== ===== =====
+
+It took 7,501 s (release 6,826 s). The diodes' pins cost the router about a fifth more violations
+from iteration 5 on, and the repair stage left 1,228 against 847. The antennas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Nets over the rule (``check_antennas``; sign-off's ``antenna`` for the last row)
+     - Release run (1bb6811)
+     - Trial
+   * - on the guides, before and after the repair
+     - 1,285, not repaired
+     - 1,285, then 5
+   * - after the routing stage's detailed route
+     - 1,389
+     - 449 (638 pins)
+   * - after the repair stage
+     - 1,392
+     - 447
+   * - after the ECO's reroute (1,860 and 1,856 cells changed, 4,132 and 4,149 nets routed again)
+     - 1,316
+     - 485
+   * - sign-off ``antenna`` on ``7_eco``
+     - 1,316 (worst ratio 1,543 on met3)
+     - 485 (worst ratios 615 and 653 on met3, against 400)
+
+The repair on the guides takes two thirds of the antenna nets off, and the detailed router's longer
+wires bring back about 450 that the 30% margin did not cover. That is still more than the residue
+of 100 that the ECO repairs, so no diode went in after the ECO. The ECO's routing step on this
+layout left 1,523 violations after iteration 9 (counts 66,682, 20,513, 17,966, 8,212, 4,776, 3,168,
+2,615, 2,309, 1,907, 1,523; the release run's 59,567 to 1,350), in 3,830 s against 2,994 s. Its
+own timer read -0.296 ns of setup at ss after repair (release run -0.047 ns).
+
+``signoff run --only parasitics,slack,electrical,clocks,routing,antenna,drc,lvs`` on the trial's
+``7_eco`` (8 cores; SIGNOFF PARTIAL, the other checks not run;
+``runs/signoff_antenna_trial_excerpt.txt``), against the release run's full sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release run (1bb6811)
+     - Trial
+   * - antenna
+     - 1,316 nets
+     - 485 nets
+   * - Setup at ss, func
+     - -1.804 ns, 200 endpoints, TNS -133.8 ns
+     - -3.344 ns, 267 endpoints, TNS -250.5 ns (the same start, u_regamma's knot_x[117])
+   * - Hold, func, ss / tt / ff
+     - -0.743 / -0.533 / -0.360 ns, scan-data pins in u_white
+     - -0.984 / -0.665 / -0.414 ns, u_stress/write_addr[0]'s scan input
+   * - Slew over 1 ns at ss / tt / ff; capacitance at ss
+     - 1,075 / 160 / 66 pins; 32 pins
+     - 1,501 / 276 / 190 pins (worst 4.686 ns on u_degamma/_23724_/A2); 27 pins
+   * - Clock pin slew at tt; port registers in shift
+     - 160.9 ps on 33 pins; 1.599 ns
+     - 151.8 ps on 34 pins; 1.656 ns
+   * - routing
+     - 1,277 rule violations, 329 shorts
+     - 1,471 rule violations (591 met1 shorts, 299 met2 shorts, 214 met1 spacing), 313 shorts
+   * - Clock check at ss (``make check-clocks``, views' SPEF)
+     - clk_core 5.520 ns, skew 1.572 ns; clk_cfg 4.596 ns;
+       clk_tx 3.547 ns
+     - clk_core 5.730 ns, skew 1.763 ns; clk_cfg 4.604 ns; clk_tx 3.714 ns, skew 0.610 ns
+   * - drc, lvs
+     - LVS: 81 shorts, 57 wires touching an SRAM's inner met1; DRC: 211 errors at the router's
+       violations
+     - LVS: 63 shorts (VDD and VSS joined at _39_ as before), 75 wires touching an SRAM's inner
+       met1; DRC: 237 errors (135 m1.2, 72 m2.2, 15 m3.2, 5 m2.7, 4 m1.7, 2 m1.1, 2 m4.2, one
+       ct.2, one npc.2)
+
+The worst setup path is the release run's class: the ECO changed and rerouted knot_x[117]'s net,
+which reads 190.1 fF (199.9 fF in the release run), and u_regamma/_22577_ drives 209.0 fF at a slew
+of 1.71 ns, so the sdfrbp_1 and the nand2_2 take 2.52 ns and 1.41 ns. The repair on the guides
+takes antennas from 1,316 to 485 nets, but its diodes add pins where the router was already short
+of room, the ECO's reroute of 4,149 nets then ends with more violations, and the detours that
+limit setup and slew grew. The flow keeps the release run's global-route stage; the trial's figures
+stand here and in the antenna row of ``signoff/pending``. What would make this way pay is a larger
+ratio margin or a second repair on the routed wires while the residue is near the 449 nets of the
+routing stage, with the ECO's reroute routed on less congested capacity (``routability.rst``,
+Screens moved to the degamma tables' east end, shows that screens alone do not give it).
+
 Attempts by class
 -----------------
 
@@ -822,13 +929,18 @@ ECO (section Timing of this layout before the ECO above).
        21,191 and more, kept as they were); (3) placement screens (fourth run: 162 violations after
        20 iterations, 140 after the repair stage); the ECO's routing: incremental global route,
        full global route, changed nets alone, changed nets alone without congestion iterations
-       (``runs/eco.rst``)
+       (``runs/eco.rst``); (4) screens moved to the degamma tables' east end (two probes judged
+       at global route: 3,181 and 3,885 overflow units against 728, ``runs/routability.rst``)
      - 140 router violations at the fourth run's ``6_2_route`` before any ECO
      - the ECO's reroute, which starts from about 60,000 violations among the routed wires and is
        bounded at iteration 9
    * - Antennas
      - (1) diodes after the routing stage's detailed route (ce86593); (2) diodes with every cell
        locked in the ECO (fourth run); (3) diodes and jumpers on the global-route guides (5 nets
-       left on the guides; its detailed route was cut off)
-     - 1,316 nets (release run)
-     - the ECO repairs a residue of 100 nets only; the guide-stage repair is not in the flow
+       left on the guides), then routed through the ECO in a trial on the release run's placement
+       (section Antennas on the guides, routed through the ECO)
+     - 485 nets at sign-off in the trial, at a cost of setup (-3.344 ns) and router violations
+       (1,471); 1,316 nets (release run)
+     - the detailed router's longer wires bring back about 450 nets that the guides' 30% margin
+       does not cover, more than the residue of 100 that the ECO repairs; the diodes' pins add to
+       the congestion that the ECO's reroute meets, so the flow does not keep the repair

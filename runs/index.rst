@@ -372,6 +372,37 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 1,277 rule violations and 329 shorts in sign-off's routing check
      - 100,043 after synthesis (sign-off counts 100,034)
      - 1.10 cells (sign-off, ``runs/signoff.csv``)
+   * - 1bb6811 with the degamma screen to x = 1,450 um at 60 and two more screens (scratch build)
+     - probe 1: placement, tree and global route (``routability.rst``, Screens moved to the
+       degamma tables' east end); stopped at global route
+     - -3.564 (routed estimate at global routing)
+     - not read
+     - -1.306 (routed estimate)
+     - 3,181 at global routing
+     - not routed
+     - 100,043 after synthesis
+     - not read
+   * - 1bb6811 with the degamma screen to x = 1,450 um at 65 and the middle-east screen at 85
+       (scratch build)
+     - probe 2: placement, tree and global route; stopped at global route
+     - -3.954 (routed estimate at global routing)
+     - not read
+     - -1.052 (routed estimate)
+     - 3,885 at global routing
+     - not routed
+     - 100,043 after synthesis
+     - not read
+   * - 1bb6811 with antenna repair on the global-route guides (scratch build on the release run's
+       placement and tree)
+     - trial: global route with the repair, routing, routing repair, ECO, GDS, views, and sign-off
+       of the layout checks only (``closure.rst``, Antennas on the guides, routed through the ECO)
+     - -3.344 (sign-off)
+     - -250.5 (sign-off)
+     - -0.984 at ss, -0.414 at ff (sign-off)
+     - 728 at global routing
+     - 1,471 rule violations and 313 shorts in sign-off's routing check; 485 antenna nets
+     - 100,043 after synthesis
+     - not read
 
 Records
 -------

@@ -126,3 +126,100 @@ places in 150 um bins: at the east edge of the aging-gain bank up to 450 um from
 the band's top under the column gap between the two middle demura banks (about 270). Routability
 inflation had no room at a cap equal to the uniform density and was reverted after one iteration
 (GPL-0053), so the flow now lets it raise the density by 0.04.
+
+Screens moved to the degamma tables' east end
+---------------------------------------------
+
+On the release run of 1bb6811 the timing ECO's reroute left 533 of its 1,350 violations in the
+200 um square at (1200, 0) um, east of where the degamma screen ends (x = 1,150 um), 200 at the
+band's top below the column gap between the two middle demura banks (x = 1,400 to 1,500 um) and
+135 at the aging-gain bank's east edge above y = 300 um (``eco.rst``, The release run's ECO). Cells
+filled 42 to 67% of the rows in the 100 um squares of that first place after placement, against
+34 to 49% under the screen. Two probes moved the screens there, so that the routed layout would
+leave the ECO capacity, and ran placement, the tree stage and the flow's global route (each from
+the release run's ``2_3_pdn.odb``, in a scratch build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Screens (box in um, share of sites)
+     - Uniform density
+     - Setup after the tree (ns)
+     - Overflow
+     - Usage
+     - Wire (m)
+     - Setup at global route (ns)
+   * - release run (1bb6811): degamma 560-1150 x 5-320 at 65, south-east 85, middle of the east
+       half 70 and 88
+     - 0.590
+     - -0.112
+     - 728
+     - 57.89%
+     - 8.82
+     - -2.473
+   * - probe 1: degamma to x = 1,450 at 60, and 70 over 719-900 x 300-450 and over the column
+       gap's mouth (1300-1650 x 600 to the band's top)
+     - 0.620
+     - -0.031
+     - 3,181
+     - 62.16%
+     - 9.61
+     - -3.564
+   * - probe 2: degamma to x = 1,450 at 65, the middle of the east half's 70 raised to 85, so that
+       the uniform density stays at 0.590
+     - 0.590
+     - -0.057
+     - 3,885
+     - 62.24%
+     - 9.56
+     - -3.954
+
+Both probes did what was asked where they screened: the cells at (1100 to 1400, 0 to 200) um filled
+40 to 43% of the rows, and the global route left no overflow in the degamma tables' east end (21
+units in the release run's congestion report). The overflow went elsewhere, in units of the
+congestion report by region:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region (um)
+     - Release run
+     - Probe 1
+     - Probe 2
+   * - degamma east end, 1000-1450 x 0-320
+     - 21
+     - 0
+     - 0
+   * - aging-gain bank's corner, 700-900 x 300-450
+     - 23
+     - 45
+     - 68
+   * - column gap's mouth, 1300-1650 x 600-800
+     - 113
+     - 89
+     - 137
+   * - east, x from 2,000
+     - 5
+     - 1,975
+     - 1,279
+   * - west, x below 1,000
+     - 210
+     - 554
+     - 763
+   * - over the macro rows
+     - 165
+     - 308
+     - 1,379
+   * - all
+     - 529
+     - 2,926
+     - 3,671
+
+The placement's half-perimeter grew from 5.29 m to 5.46 m in probe 2 and the guides from 8.82 m
+to 9.56 m, and the tree stage added 4,071 balancing buffers in probe 1 against 3,639. Screens
+shift the congestion rather than remove it: at 58% of the routing resource in use the band has no
+region with room to take the cells that a screen pushes out, and the release run's placement,
+with its overflow spread thin, stays. Neither probe was routed in detail. The ECO's problem in the
+degamma tables' east end is left to the ECO itself (``eco.rst``).

@@ -22,7 +22,9 @@ read -0.047 ns of setup and +0.112 ns of hold before its route; its global route
 changed round the congestion below the degamma tables at 4.26 times their half-perimeter (median),
 and the worst setup and hold paths of the sign-off run through such nets; routing them on shorter
 guides left the detailed router at 16,720 violations after iteration 6 (`runs/eco.rst`, section
-Where sign-off parts from the ECO's timer). The requirements' hand-off condition (recovery, removal
+Where sign-off parts from the ECO's timer). Screens that lowered the cell density there took the
+overflow elsewhere at global route (3,181 and 3,885 units against 728; `runs/routability.rst`,
+section Screens moved to the degamma tables' east end). The requirements' hand-off condition (recovery, removal
 and the restart test met) holds for what those checks judge, but the block is not signed off, so
 the hand-off goes on from this best routed database as the requirements allow.
 `views/` holds the release run's LEF, Liberty models, SDC files and pin order.
@@ -68,7 +70,7 @@ failing test.
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (1bb6811) | met, estimate |
 | LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (1bb6811) | missed |
 | DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (1bb6811) | open |
-| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; three ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`) | sign-off `antenna`, release run (1bb6811) | missed |
+| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; four ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`); repair on the global-route guides, routed through the ECO in a trial on this placement, left 485 nets but setup at -3.344 ns and 1,471 rule violations, so the flow does not keep it (`runs/closure.rst`, Antennas on the guides, routed through the ECO) | sign-off `antenna`, release run (1bb6811) | missed |
 | Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss | sign-off `electrical`, release run (1bb6811) | missed |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (1bb6811) | met |
 | Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (1bb6811) | met |
