@@ -764,7 +764,7 @@ A trial put the repair on the guides into the global-route stage: after the glob
 -allow_congestion``, ``check_antennas`` and ``check_placement``, with the tie cells' padding that
 the stage already sets. It ran ``make eco`` and then ``make gds views`` in a scratch build that
 took the release run's databases up to ``4_cts.odb`` (stamps equal, so the placement and the tree
-are the release run's), on the release run's scripts with this change alone, so every stage from
+are the release run's), on the scripts of commit 1bb6811 with this change alone, so every stage from
 the global route ran under ``make``. The global route repeated the release run's (728 overflow
 units, 281 s against 283 s), and the repair repeated the rounds of the probe above to the diode:
 7,442 diodes and 869 jumpers in 213 s, 5 nets over the rule on the
@@ -811,6 +811,7 @@ of 100 that the ECO repairs, so no diode went in after the ECO. The ECO's routin
 layout left 1,523 violations after iteration 9 (counts 66,682, 20,513, 17,966, 8,212, 4,776, 3,168,
 2,615, 2,309, 1,907, 1,523; the release run's 59,567 to 1,350), in 3,830 s against 2,994 s. Its
 own timer read -0.296 ns of setup at ss after repair (release run -0.047 ns).
+``runs/routed_antenna_trial.png`` draws the trial's ``7_eco.def`` (``scripts/layout_picture.py``).
 
 ``signoff run --only parasitics,slack,electrical,clocks,routing,antenna,drc,lvs`` on the trial's
 ``7_eco`` (8 cores; SIGNOFF PARTIAL, the other checks not run;

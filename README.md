@@ -70,7 +70,7 @@ failing test.
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (1bb6811) | met, estimate |
 | LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (1bb6811) | missed |
 | DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (1bb6811) | open |
-| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; four ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`); repair on the global-route guides, routed through the ECO in a trial on this placement, left 485 nets but setup at -3.344 ns and 1,471 rule violations, so the flow does not keep it (`runs/closure.rst`, Antennas on the guides, routed through the ECO) | sign-off `antenna`, release run (1bb6811) | missed |
+| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; four ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`); repair on the global-route guides, routed through the ECO in a trial (the scripts of 1bb6811 with that repair added, on the release run's placement) left 485 nets at sign-off but setup at -3.344 ns and 1,471 rule violations, so the flow does not keep it (`runs/closure.rst`, Antennas on the guides, routed through the ECO) | sign-off `antenna`, release run (1bb6811) | missed |
 | Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss | sign-off `electrical`, release run (1bb6811) | missed |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (1bb6811) | met |
 | Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (1bb6811) | met |
