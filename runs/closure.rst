@@ -891,24 +891,29 @@ ECO (section Timing of this layout before the ECO above).
        global route of the changed nets without congestion iterations, for guides at 1.37 times
        their half-perimeter in place of 4.26 (its detailed route stood at 16,720 violations after
        iteration 6 against 2,046, and was stopped; ``runs/eco.rst``, Where sign-off parts from the
-       ECO's timer)
+       ECO's timer); (6) the ECO's changed nets routed on the routing stage's guides, trials A
+       and B (``runs/eco.rst``, Changed nets on their old guides)
      - -1.770 ns at the fourth run's ``6_final`` before any ECO; -1.804 ns after the ECO
-       (release run)
+       (release run); -1.044 ns in trial A and -1.315 ns in trial B, with more router violations
+       (1,975 and 1,563 rule violations against 1,277), so not kept
      - the ECO's global route of the nets it changes detours them 4.26 times their half-perimeter
        round the congestion below the degamma tables (``runs/eco.rst``, Where sign-off parts from
        the ECO's timer)
    * - Hold
      - (1) hold repair after the tree in func and in a shift session; (2) the ECO's hold repair at
        ss and ff and in shift on sign-off's extraction; (3) delay cells on scan-data pins still
-       short after repair (commit 483c8d7)
-     - -0.327 ns at ss at the fourth run's ``6_final``; -0.743 ns at ss after the ECO (release run)
+       short after repair (commit 483c8d7); (4) the ECO's changed nets on their old guides
+       (trials A and B)
+     - -0.327 ns at ss at the fourth run's ``6_final``; -0.743 ns at ss after the ECO (release
+       run); -0.096 ns at ss in trial A, -0.514 ns in trial B (not kept)
      - the ECO's clock repeaters on level-2 nets whose rerouted wires grew (clk_core_level2_0_1
        from 499 to 593 fF) delay the capture leaves of scan paths in u_white
    * - Slew and capacitance
      - (1) repair_design after placement, the tree and global route; (2) the ECO's design repair
-       and long-wire buffers (3,304 to 171 slew misses in its timer); (3) the screens
+       and long-wire buffers (3,304 to 171 slew misses in its timer); (3) the screens; (4) the
+       ECO's changed nets on their old guides (trials A and B)
      - 1,075 pins over 1 ns at ss (release run), against 3,323 at the fourth run's
-       ``6_final``
+       ``6_final``; 231 in trial A and 329 in trial B (not kept)
      - the same detoured ECO nets below the degamma tables
    * - Clock insertion and skew
      - (1) seven settings of the tree builder; (2) two own trees down to the leaves; (3) the
@@ -922,8 +927,10 @@ ECO (section Timing of this layout before the ECO above).
    * - Clock pin slew and port registers
      - (1) the tree builder's leaf sizes; (2) the ECO's clock step: upsizing, copies of full leaf
        drivers, repeaters on long clock nets; (3) copies at the same depth for clk_tx (commit
-       84aaf07)
-     - 160.9 ps on 33 pins at tt (release run), against 510.9 ps at the fourth run's ``6_final``
+       84aaf07); (4) the ECO's changed nets on their old guides (trials A and B)
+     - 160.9 ps on 33 pins at tt (release run), against 510.9 ps at the fourth run's ``6_final``;
+       clock pin slew passes in trials A and B (not kept), port registers 1.506 ns in shift
+       (trial A)
      - 33 pins on the ECO's rerouted clock nets
    * - Routing, LVS, DRC
      - (1) taller band and reset trees (third run); (2) global-route adjustments (overflow 965 to
@@ -931,7 +938,9 @@ ECO (section Timing of this layout before the ECO above).
        20 iterations, 140 after the repair stage); the ECO's routing: incremental global route,
        full global route, changed nets alone, changed nets alone without congestion iterations
        (``runs/eco.rst``); (4) screens moved to the degamma tables' east end (two probes judged
-       at global route: 3,181 and 3,885 overflow units against 728, ``runs/routability.rst``)
+       at global route: 3,181 and 3,885 overflow units against 728, ``runs/routability.rst``);
+       (5) the ECO's changed nets on their old guides (trials A and B: 2,102 and 1,641 router
+       violations after iteration 9 against 1,350, ``runs/eco.rst``)
      - 140 router violations at the fourth run's ``6_2_route`` before any ECO
      - the ECO's reroute, which starts from about 60,000 violations among the routed wires and is
        bounded at iteration 9

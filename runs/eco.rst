@@ -523,3 +523,109 @@ figure, to the one committed from the release run of 4301d24):
   (1,316).
 - Failed: none. The block is not signed off, so ``signoff run --release`` was not run. Commit
   1bb6811 is tagged ``v1.0`` as the commit whose clean ``make signoff`` this records.
+
+Changed nets on their old guides
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release run's ECO gave all 4,132 nets that it changed to the global router, on the capacity
+that the routed wires leave, and its congestion iterations sent them round the region below the
+degamma tables (above). The routing stage's own global route had settled every net's guides at
+once, and those guides are still in the database: of the 4,132 changed nets, 3,191 kept them, and
+the other 941 are the repair steps' new nets, which have none. 1,938 of the 3,191 have every pin
+inside their guides, and 882 more have none further than 10 um from them (the legalizer's moves).
+
+Trial A (the scripts of 1bb6811 with the change given at the end of this section; commit 8df36c0
+of a local branch, not on main): a changed net whose pins all lie within two global-route cells
+(13.8 um) of its old guides keeps them, and only the 941 new nets and the 303 nets whose pins
+moved further go to the global router (1,244 nets). ``make signoff`` in a clean clone of that
+commit, with the release run's stages up to ``6_2_route`` taken over by their content stamps
+(their inputs are byte for byte those of 1bb6811), repeated the ECO's repair steps figure for
+figure and routed:
+
+- global route of the 1,244 nets: 128 overflow units and 384,364 um (the release run: 4,132 nets,
+  2,916 units, 1,568,342 um);
+- detailed route, violations after each iteration: 57,349, 25,698, 22,194, 13,231, 8,834, 6,104,
+  4,798, 3,729, 2,880 and 2,102 after iteration 9 (4,997 s on 14 threads; the release run 1,350);
+  1,374 antenna nets after it (1,316).
+
+The run was stopped after the GDS, and sign-off judged its ``7_eco`` in part (``signoff run
+--only parasitics,slack,electrical,clocks,routing,antenna``; lvs, drc and the rest not run):
+
+========================= ============================== ==============================
+Check                     release run (1bb6811)          trial A (8df36c0)
+========================= ============================== ==============================
+setup at ss, func         -1.804 ns, 200 endpoints,      -1.044 ns, 48 endpoints,
+                          TNS -133.8 ns                  TNS -15.86 ns
+hold at ss / tt / ff      -0.743 / -0.533 / -0.360 ns    -0.096 / -0.124 / -0.105 ns
+slew over 1 ns ss/tt/ff   1,075 / 160 / 66 pins          231 / 18 / 6 pins
+capacitance over at ss    32 pins                        5 pins
+clocks                    clock pin slew 160.9 ps at tt; only the shift mode's port
+                          port registers 0.520 ns (func) registers, 1.506 ns against 1.5
+                          and 1.599 ns (shift)
+routing rule violations   1,277 and 329 shorts           1,975 and 557 shorts
+antenna nets              1,316                          1,374
+========================= ============================== ==============================
+
+Short guides took away most of the detours that limited timing and slew: the worst setup path
+(regamma knot_x[107] of colour 3 into its evaluator) and the worst hold path (a degamma scan-data
+pin) now lie where the router's violations gather, and the clock-pin slew and the functional
+port-register spread pass. But the global router had routed the new nets on room that the kept
+nets' routes needed, since those nets had no wires while it ran, and the detailed router fell
+more slowly than the release run's from iteration 1 on (25,698 against 15,948).
+
+Trial B (commit 6aac557 of the same branch, not on main; the same rule for keeping guides): the
+kept nets keep their old wires
+while the global router routes the other 1,244, so that it counts the room that they will take
+again, and lose them just before the detailed route. ``make signoff`` in a second clean clone, with
+the same stages taken over, ran to the end:
+
+- global route of the 1,244 nets: 1,086 overflow units and 633,102 um;
+- detailed route: 50,981, 19,411, 17,026, 8,415, 4,764, 3,264, 2,662, 2,206, 1,852 and 1,641 after
+  iteration 9 (4,112 s; ECO stage 5,204 s against the release run's 3,900 s); 1,374 antenna nets;
+- sign-off ended SIGNOFF FAIL with 23 checks passed, faults 6 of 6, and rebuilt the only failing
+  check (excerpt in ``runs/signoff_eco_guides_trial_excerpt.txt``;
+  layout in ``runs/routed_eco_guides_trial.png``). ``rebuilt`` failed because the committed views
+  are the release run's and this layout's differ, as they must.
+- the project's checks in the same run: floorplan, scan, reset and model checks PASS, clock check
+  FAIL (table below). The picture is drawn by ``scripts/layout_picture.py`` from the trial's
+  ``7_eco.def``, with the arguments that ``make routed-picture`` gives it.
+
+========================= ============================== ==============================
+Check                     release run (1bb6811)          trial B (6aac557)
+========================= ============================== ==============================
+setup at ss, func         -1.804 ns, 200 endpoints,      -1.315 ns, 86 endpoints,
+                          TNS -133.8 ns                  TNS -37.81 ns
+hold at ss / tt / ff      -0.743 / -0.533 / -0.360 ns    -0.514 / -0.394 / -0.277 ns
+slew over 1 ns ss/tt/ff   1,075 / 160 / 66 pins          329 / 45 / 22 pins
+capacitance over at ss    32 pins                        8 pins
+clock pin slew at tt      160.9 ps on 33 pins            passes
+port registers            0.520 ns (func), 1.599 ns      0.544 ns (func), 1.604 ns
+                          (shift)                        (shift)
+routing rule violations   1,277 and 329 shorts           1,563 and 373 shorts
+LVS                       81 shorts, 57 SRAM-edge wires  97 shorts, 56 SRAM-edge wires
+DRC                       211                            325 (204 m1.2, 101 m2.2)
+antenna nets              1,316                          1,374
+clock check at ss         clk_core 5.520 ns, 1.572 ns    clk_core 5.292 ns, 1.367 ns;
+                          skew; clk_tx 3.547 ns, 0.542   clk_tx 3.934 ns, 0.905 ns
+========================= ============================== ==============================
+
+Neither trial is kept. Both take the changed nets' detours away and with them most of the timing
+and slew that the release run's ECO lost on its route, but both leave more router violations,
+shorts and antenna nets, gathered below the degamma tables as before (in 200 um squares: 742 of
+trial B's 1,641 at (1,200, 0) um, below the degamma tables, where the routing repair stage had
+already left 459 of its 847). Trial A routes short and collides; trial B lets the global router see
+the room, and the new nets then detour (633,102 um against 384,364) and the router ends between
+the two. Read together, the three runs say that the room that the ECO's nets need below the degamma
+tables is not there, however the global router hands it out, so that the ECO's routing trades
+timing against router violations and does not win both. The router's violations, with the shorts
+and the DRC and LVS errors at them, are the class furthest from closure, so the flow keeps the
+release run's ECO routing.
+The trials' figures stand in ``signoff/pending`` and ``closure.rst`` (Attempts by class) as the best
+that a routed layout of this placement has reached for setup, hold, slew and clock pin slew. The
+change of each trial is the whole of it: in ``flow/scripts/eco_route.tcl`` of 1bb6811, a changed
+net that has guides and no pin further than 13.8 um (Manhattan, from the pin's centre to the
+nearest guide box) from them is left out of the nets given to ``grt::add_net_to_route`` and keeps
+its guides; in trial A every changed net loses its wires before the global route, in trial B only
+the nets given to the global router do, and the kept nets lose theirs after it. clk_tx's insertion
+and skew grew in trial B (3.934 ns and 0.905 ns against 3.547 ns and 0.542 ns); which of its nets
+grew was not traced.

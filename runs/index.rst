@@ -403,6 +403,29 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 1,471 rule violations and 313 shorts in sign-off's routing check; 485 antenna nets
      - 100,043 after synthesis
      - not read
+   * - 8df36c0, not on main (trial A; 1bb6811 with the ECO's changed nets kept on their old guides)
+     - clean-clone ``make signoff`` resumed at the ECO from the release run's stages (same
+       inputs by content), stopped after the GDS; sign-off of slack, electrical, clocks, routing
+       and antenna only (``eco.rst``, Changed nets on their old guides)
+     - -1.044 (sign-off)
+     - -15.86 (sign-off)
+     - -0.096 at ss, -0.105 at ff (sign-off)
+     - 128 at the ECO's global route (1,244 nets)
+     - 2,102 router violations after iteration 9; 1,975 rule violations and 557 shorts in
+       sign-off's routing check; 1,374 antenna nets
+     - 100,043 after synthesis
+     - not read
+   * - 6aac557, not on main (trial B; as trial A, with the kept nets' wires counted by the global route)
+     - clean-clone ``make signoff`` resumed at the ECO from the release run's stages, to the end
+       (``eco.rst``, Changed nets on their old guides)
+     - -1.315 (sign-off)
+     - -37.81 (sign-off)
+     - -0.514 at ss, -0.277 at ff (sign-off)
+     - 1,086 at the ECO's global route (1,244 nets)
+     - 1,641 router violations after iteration 9; 1,563 rule violations and 373 shorts in
+       sign-off's routing check; 1,374 antenna nets
+     - 100,043 after synthesis
+     - not read
 
 Records
 -------
