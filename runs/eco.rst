@@ -549,7 +549,9 @@ figure and routed:
   1,374 antenna nets after it (1,316).
 
 The run was stopped after the GDS, and sign-off judged its ``7_eco`` in part (``signoff run
---only parasitics,slack,electrical,clocks,routing,antenna``; lvs, drc and the rest not run):
+--only parasitics,slack,electrical,clocks,routing,antenna``; lvs, drc and the rest not run; excerpt
+in ``runs/signoff_eco_guides_trial_a_excerpt.txt``, layout in ``runs/routed_eco_guides_trial_a.png``,
+drawn by ``scripts/layout_picture.py`` from the trial's ``7_eco.def``):
 
 ========================= ============================== ==============================
 Check                     release run (1bb6811)          trial A (8df36c0)
