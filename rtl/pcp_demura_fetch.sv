@@ -244,7 +244,9 @@ module pcp_demura_fetch (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // The banks sample these at the rising edge of clk_core, so they clear at an edge and not at the
+  // moment the reset asserts: an access that a reset interrupts is then either made whole or not made.
+  always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       sram_enable <= 5'd0;
       sram_write <= 5'd0;

@@ -228,10 +228,12 @@ module pcp_frame_ctrl (
   end
 
   // Count the line and frame gaps
+  // The gaps count from the last pair read. An abandoned frame, a hold or a reset starts no gap, so
+  // that a frame which follows them is not kept waiting while the input FIFO fills.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      gap_left <= 7'(V_GAP);
-    end else if (hold | quit_frame | frame_done) begin
+      gap_left <= 7'd0;
+    end else if (frame_done) begin
       gap_left <= 7'(V_GAP);
     end else if (read_pair & head_eol) begin
       gap_left <= 7'(H_GAP);

@@ -17,8 +17,8 @@ module pcp_input_fifo (
   output logic        ovf_event
 );
 
-  localparam int DEPTH = 16;
-  localparam int PTR_BITS = 5;
+  localparam int DEPTH = 32;
+  localparam int PTR_BITS = 6;
   localparam int MIN_HBLANK = 16;
   localparam int MIN_VBLANK = 64;
 
@@ -78,9 +78,11 @@ module pcp_input_fifo (
   end
 
   // Count blanking cycles since the last pair
+  // The count leaves reset full, so that the first frame after a reset of the receive side is judged
+  // by rx_vs alone and not by the time since the reset.
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
-      blank_count <= 7'd0;
+      blank_count <= 7'(MIN_VBLANK);
     end else if (de_q) begin
       blank_count <= 7'd0;
     end else if (blank_count != 7'(MIN_VBLANK)) begin
@@ -136,7 +138,7 @@ module pcp_input_fifo (
   // A full FIFO drops the entry and everything up to the next frame start. Reset
   // also starts in the dropping state, so nothing is written before the first VS.
   assign write_due = pend_valid & (~dropping | pend_sof);
-  assign write_full = wr_gray == {~rd_gray_rx[4:3], rd_gray_rx[2:0]};
+  assign write_full = wr_gray == {~rd_gray_rx[5:4], rd_gray_rx[3:0]};
   assign write = write_due & ~write_full;
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
@@ -154,12 +156,12 @@ module pcp_input_fifo (
   // Write the entry
   always_ff @(posedge clk_rx) begin
     if (write) begin
-      storage[wr_bin[3:0]] <= {pend_blank_err, ~de_q, pend_sof, pend_pixels};
+      storage[wr_bin[4:0]] <= {pend_blank_err, ~de_q, pend_sof, pend_pixels};
     end
   end
 
   // Advance the write pointer
-  assign wr_bin_next = wr_bin + 5'd1;
+  assign wr_bin_next = wr_bin + 6'd1;
   assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
@@ -203,10 +205,10 @@ module pcp_input_fifo (
 
   // Read the head entry
   assign rd_empty = rd_gray == wr_gray_seen;
-  assign rd_data = storage[rd_bin[3:0]];
+  assign rd_data = storage[rd_bin[4:0]];
 
   // Advance the read pointer, cleared while held
-  assign rd_bin_next = rd_bin + 5'd1;
+  assign rd_bin_next = rd_bin + 6'd1;
   assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -249,9 +251,9 @@ module pcp_input_fifo (
   a_write_not_full: assert property (@(posedge clk_rx) !(write && write_full));
   a_read_not_empty: assert property (@(posedge clk_core) !(rd_en && rd_empty));
   a_wr_gray_step: assert property (@(posedge clk_rx)
-    !write || ((wr_gray ^ wr_gray_next) & ((wr_gray ^ wr_gray_next) - 5'd1)) == '0);
+    !write || ((wr_gray ^ wr_gray_next) & ((wr_gray ^ wr_gray_next) - 6'd1)) == '0);
   a_rd_gray_step: assert property (@(posedge clk_core)
-    rx_hold || !rd_en || ((rd_gray ^ rd_gray_next) & ((rd_gray ^ rd_gray_next) - 5'd1)) == '0);
+    rx_hold || !rd_en || ((rd_gray ^ rd_gray_next) & ((rd_gray ^ rd_gray_next) - 6'd1)) == '0);
 
   // Held long enough for the receive side reset to cross
   a_hold_release: assert property (@(posedge clk_core)

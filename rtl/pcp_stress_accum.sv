@@ -90,17 +90,27 @@ module pcp_stress_accum (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_read <= '0;
       access_valid <= 1'b0;
       add_valid <= 1'b0;
       write_valid <= 1'b0;
-      write_enable <= '0;
     end else begin
       issue_valid <= s9_valid;
-      issue_read <= {4{s9_read}} | host_read_lanes;
       access_valid <= issue_valid;
       add_valid <= access_valid;
       write_valid <= add_valid;
+    end
+  end
+
+  // Drive the macro selects
+  // The banks sample their selects at the rising edge of clk, so these flops clear at an edge of
+  // clk and not at the moment the reset asserts: an access that a reset interrupts is then either
+  // made whole or not made.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_read <= '0;
+      write_enable <= '0;
+    end else begin
+      issue_read <= {4{s9_read}} | host_read_lanes;
       write_enable <= {4{add_valid}} | host_write_lanes;
     end
   end

@@ -120,7 +120,7 @@ reason = "the last chain ends on a clk_tx flop of the output FIFO's read side th
 # FIFO pointers and handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.ovf_toggle", "u_input_fifo.rd_gray", "u_input_fifo.wr_gray", "u_input_fifo.rd_bin[4]", "u_input_fifo.wr_bin[4]", "u_output_fifo.flush_req", "u_output_fifo.flush_ack", "u_output_fifo.rd_gray", "u_output_fifo.wr_gray", "u_output_fifo.rd_bin[5]", "u_output_fifo.wr_bin[5]"]
+from = ["u_input_fifo.ovf_toggle", "u_input_fifo.rd_gray", "u_input_fifo.wr_gray", "u_input_fifo.rd_bin[5]", "u_input_fifo.wr_bin[5]", "u_output_fifo.flush_req", "u_output_fifo.flush_ack", "u_output_fifo.rd_gray", "u_output_fifo.wr_gray", "u_output_fifo.rd_bin[5]", "u_output_fifo.wr_bin[5]"]
 reason = "Gray-coded FIFO pointers and toggles, each bit through a two-flop synchronizer; synthesis merges each pointer's top Gray bit with the equal top bit of its binary count"
 
 # FIFO words and the flush range
