@@ -214,9 +214,10 @@ trunk at the pin and feeds a clock mux, which bypasses it in test mode. The divi
 forwarded on the clk_cfg pin, and the functional constraints define it there as the generated clock
 ``clk_cfg_port`` (divide by 1 of clk_cfg), so the chip times the AXI4-Lite master from that pin.
 Clock the master from clk_cfg. It then runs in phase with the slave and stops with it in standby.
-clk_cfg rises at every second rising edge of clk_core, is low while the core is in reset and starts
-two clk_core edges after rst_n rises (interface page, section Resets). The specification plans the
-pin to be fed from a leaf of the clk_cfg tree balanced with the AXI4-Lite port registers. On the
+clk_cfg rises at every second rising edge of clk_core, is low while the core is in reset and first
+rises at the third clk_core edge after rst_n rises (interface page, section Resets). The
+specification plans the pin to be fed from a leaf of the clk_cfg tree balanced with the AXI4-Lite
+port registers. On the
 views of the release run's ``7_eco`` the clk_cfg pin rises 3.455 ns after the rising edge at
 clk_core's pin at ss, 1.826 ns at tt and 1.175 ns at ff, without derate and with a 10 fF load
 (``flow/scripts/views.tcl``'s log). In scan shift the
@@ -332,10 +333,11 @@ Reset and standby
 -----------------
 
 rst_n is active low. It can assert at any time, with the clocks running or stopped, and must stay
-low for at least 50 ns (specification, section Resets). It clears every control register of all
-four domains at once. Its release needs no timing from you, because each domain leaves reset through
-its own two-flop synchronizer (``pcp_reset_sync``), two edges of its own clock after rst_n rises. A
-domain whose clock is stopped stays in reset until its clock runs.
+low for at least 50 ns (specification, section Resets). It clears the control registers of all four
+domains at once, and the memory selects at the next clk_core edge. Its release needs no timing from
+you, because each domain leaves reset through its own two-flop synchronizer (``pcp_reset_sync``),
+two edges of its own clock after rst_n rises. A domain whose clock is stopped stays in reset until
+its clock runs.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +354,8 @@ domain whose clock is stopped stays in reset until its clock runs.
    * - Configuration
      - clk_cfg
      - u_reset_cfg
-     - two clk_cfg edges after clk_cfg starts, which is two clk_core edges after rst_n rises
+     - second clk_cfg edge. clk_cfg first rises at the third clk_core edge after rst_n rises, and the
+       first transaction can be accepted at its fourth rising edge.
    * - Receiver
      - clk_rx
      - u_reset_rx
@@ -363,9 +366,16 @@ domain whose clock is stopped stays in reset until its clock runs.
      - second clk_tx edge
 
 No AXI4-Lite transaction is accepted while the core or the configuration domain is in reset.
-Curves, registers, the peak gain and the stress logic return to their reset values, and the memory
-banks keep their contents. After a reset no input is taken until rx_vs has been seen. In test mode
-each synchronizer's output is replaced by rst_n.
+Curves, registers, the peak gain and the stress logic return to their reset values. The memory banks
+keep their contents. Their selects change only at a rising edge of clk_core, so an access that the
+reset interrupts is made whole or not made and no word is left undefined. In test mode each
+synchronizer's output is replaced by rst_n.
+
+After a reset of the receive side, by rst_n, a lock loss or standby, the receiver takes the first
+frame whose rx_vs comes at least three clk_rx cycles after rx_hold falls, whatever the time since
+the reset. With rx_lock high, rx_hold falls at the ninth clk_core edge after rst_n rises, the
+seventh after rx_lock rises and the eighth after stby_req falls. Each of these counts can be one edge
+longer when an asynchronous input changes too close to a clock edge.
 
 The receiver's lock, rx_lock, is asynchronous. It passes through a two-flop synchronizer
 (``pcp_sync_bit``) into clk_core and a three-sample filter, in which 000 gives lost, 111 gives
@@ -374,30 +384,32 @@ Hysteresis EMI Deglitching. A filtered loss sets rx_hold, a clk_core register, w
 clk_rx domain alone, even with clk_rx stopped, and holds the input FIFO's read side clear. Hold
 rx_lock low for at least 4 clk_core cycles to reset that domain. A low pulse of 2 clk_core cycles
 or less is filtered out. The frame in progress is abandoned, LOCK_LOST is set, and output resumes
-with the first frame that starts after the lock has been seen for three clk_core cycles and clk_rx
-runs. The other domains, the registers and the memories are not touched.
+with the next frame that the receiver takes. The other domains, the registers and the memories are
+not touched.
 
 Standby stops clk_core and clk_cfg by a handshake on stby_req and stby_ack (interface page, section
 Standby, and specification, section Stop, restart and standby).
 
-#. Raise stby_req. It is asynchronous and enters clk_core through a two-flop synchronizer.
+#. Raise stby_req and hold it high until stby_ack rises. It is asynchronous and enters clk_core
+   through a two-flop synchronizer.
 #. The block stops accepting AXI4-Lite transactions, abandons the frame in progress, sets rx_hold,
-   forces the lock filter to lost, lets the pipeline and the stress updates drain, and completes the
-   internal action of every transaction already accepted. A transaction whose valid signals are high
-   within 4 clk_core cycles after stby_req rises may still be accepted, and then completes before
-   stby_ack rises.
+   forces the lock filter to lost without setting LOCK_LOST, lets the pipeline and the stress updates
+   drain, and completes the internal action of every transaction already accepted. A transaction
+   whose valid signals are high within 4 clk_core cycles after stby_req rises may still be accepted.
+   Its internal action completes before stby_ack rises, and its response can appear only after the
+   clocks restart.
 #. stby_ack rises at most 64 clk_core cycles after stby_req reaches the block, even with clk_rx or
    clk_tx stopped or the master idle.
 #. Stop clk_core. clk_cfg stops with it at whichever level it has. A handshake still open (a
    response not yet taken) stays open across standby.
 #. Restart clk_core, then lower stby_req. stby_ack falls. No bound on that fall is stated.
-#. Output resumes with the first frame that starts once the lock has been seen for three clk_core
-   cycles. Stress sums, curves, registers, memory contents and the peak gain are kept.
+#. Output resumes with the next frame that the receiver takes. Stress sums, curves, registers,
+   memory contents and the peak gain are kept.
 
 The table gives what the pixel ports show after each stop and restart (interface page, sections
 Output video, Resets, Standby and Stops of clk_rx and clk_tx). A frame that the block has completed
 is always sent whole. After any abandoned frame, at most 4 of its pairs can still leave, and the
-next pair sent carries tx_sof and opens a complete frame.
+next pair sent carries tx_sof and opens the next frame, which follows the same rules.
 
 .. list-table::
    :header-rows: 1
@@ -408,21 +420,22 @@ next pair sent carries tx_sof and opens a complete frame.
      - Output side
    * - clk_rx stops
      - The frame in progress is abandoned when the next frame starts or the lock is lost.
-     - Complete frames are sent, then output resumes with the next complete frame.
+     - Complete frames are sent, and pairs of the frame in progress can leave before it is
+       abandoned. Output resumes with the next frame.
    * - Lock lost
      - The clk_rx domain is reset and the frame in progress is abandoned.
-     - Output resumes with the first frame that starts after three clk_core cycles of lock, with
-       clk_rx running.
+     - Output resumes with the next frame that the receiver takes after rx_hold falls.
    * - clk_tx stops
      - The output FIFO fills, the input FIFO overflows and the frame is abandoned (OVERFLOW).
      - tx_valid and the pair hold until taken. When clk_tx runs again, the frames completed before
-       the stop are sent whole, then the next complete frame.
+       the stop are sent whole, then up to 4 pairs of the abandoned frame, the first of which can
+       carry tx_sof. The next pair with tx_sof after them opens the next frame.
    * - Standby
      - The frame in progress is abandoned at entry.
-     - Output resumes with the first frame that starts after the restart and three clk_core cycles
-       of lock.
+     - Output resumes with the next frame that the receiver takes after rx_hold falls.
    * - rst_n
-     - Every domain is reset. Input starts at the first rx_vs.
+     - Every domain is reset. Input starts with the first frame whose rx_vs comes at least three
+       clk_rx cycles after rx_hold falls.
      - Output starts with the first frame taken.
 
 The restart test (clk_rx, clk_tx and standby stopped 8 times each at random phase) and the reset

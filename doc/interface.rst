@@ -122,8 +122,10 @@ Input video
 
 The block samples rx_pixel0, rx_pixel1, rx_de, rx_hs and rx_vs at every rising edge of clk_rx.
 
-* A frame starts with the first pair that has rx_de high after a cycle with rx_vs high. Nothing is
-  taken after a reset until rx_vs has been seen.
+* A frame starts with the first pair that has rx_de high after a cycle with rx_vs high. After a reset
+  of the receive side (by rst_n, a lock loss or standby), the first frame taken is the first whose
+  rx_vs comes at least three clk_rx cycles after rx_hold (STATUS[4]) falls, whatever the time since
+  the reset. The sections Resets and Standby give when rx_hold falls.
 * A line starts with the first pair that has rx_de high after rx_de was low. rx_de must stay high for
   the whole line. rx_hs must be high for at least one cycle between two lines of a frame.
 * The horizontal blanking, the number of clk_rx cycles with rx_de low before a line's first pair, must
@@ -132,12 +134,13 @@ The block samples rx_pixel0, rx_pixel1, rx_de, rx_hs and rx_vs at every rising e
 * A frame must have exactly HEIGHT lines of exactly WIDTH / 2 pairs (register GEOMETRY).
 
 A frame that breaks any of these rules is abandoned. The block sets GEOMETRY or BLANKING in
-IRQ_STATUS, drops the rest of the frame and starts again with the next frame. Lines beyond HEIGHT
-are the exception: the frame is already complete and is sent whole, and the extra lines are dropped
-with GEOMETRY set. A frame whose first pair follows too short a vertical blanking sets BLANKING and
-is dropped before it starts, so DROP_COUNT does not count it. A frame is also
-abandoned when the input FIFO overflows (OVERFLOW), when the lock is lost (LOCK_LOST) and when the
-block enters standby.
+IRQ_STATUS, drops the rest of the frame and starts again with the next frame. Faults of line length
+or line count set GEOMETRY, and too short a blanking or a missing rx_hs sets BLANKING. Lines beyond
+HEIGHT are the exception: the frame is already complete and is sent whole, and the extra lines are
+dropped with GEOMETRY set. A frame whose first pair follows too short a vertical blanking sets
+BLANKING and is dropped before it starts, so DROP_COUNT does not count it. A frame is also abandoned
+when the input FIFO overflows (OVERFLOW), when the lock is lost (LOCK_LOST) and when the block enters
+standby.
 
 Output video
 ------------
@@ -151,15 +154,18 @@ overflow.
 
 Every frame that the block completes is sent whole, even across a stop of clk_tx. After a frame is
 abandoned, at most 4 of its pairs can still be sent (the pair waiting on the output and those taken
-while the abandonment crosses into clk_tx), and the next pair sent carries tx_sof and opens a complete
-frame. The latency from the input FIFO read to the output FIFO write is 13 core cycles.
+while the abandonment crosses into clk_tx), and the next pair sent carries tx_sof and opens the next
+frame, which follows the same rules. The latency from the input FIFO read to the output FIFO write
+is 13 core cycles.
 
 Register map
 ------------
 
-Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. A response is OKAY
-(0) or SLVERR (2). An access to an address that is not listed completes with SLVERR, a read returns
-0, and a write has no effect.
+Addresses are byte addresses, and address bits [1:0] are ignored. Every register is 32 bits wide, and
+its writable fields honour WSTRB. Bits that no field names read 0 and ignore writes. A response is
+OKAY (0) or SLVERR (2). An access to an address that is not listed completes with SLVERR, a read
+returns 0, and a write has no effect. A write to a read-only register completes with OKAY and has no
+effect.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +190,8 @@ Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. 
      - GEOMETRY
      - RW
      - 0x0438_0780
-     - [11:0] WIDTH (even, 2 to 1920), [27:16] HEIGHT (1 to 1080)
+     - [11:0] WIDTH (even, 2 to 1920), [27:16] HEIGHT (1 to 1080). Write it between frames. A frame
+       whose first pair comes after the write's response uses it.
    * - 0x000C
      - WHITE
      - RW
@@ -204,7 +211,9 @@ Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. 
      - STATUS
      - RO
      -
-     - [0] lock, [1] standby acknowledged, [2] aging window open, [3] in frame, [4] receiver held
+     - [0] lock, [1] standby acknowledged, [2] aging window open, [3] in frame (from the read of a
+       frame's first pair until its last pair is read or the frame is abandoned), [4] receiver held
+       (rx_hold)
    * - 0x001C
      - IRQ_STATUS
      - W1C
@@ -229,8 +238,8 @@ Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. 
      - PERF_PAIRS
      - RO, write clears
      - 0
-     - Pairs read from the input FIFO into the pipeline. A write of any value clears PERF_PAIRS and
-       PERF_BUSY.
+     - Pairs read from the input FIFO into the pipeline. A write clears PERF_PAIRS and PERF_BUSY
+       whatever its WSTRB.
    * - 0x0030
      - PERF_BUSY
      - RO
@@ -240,12 +249,12 @@ Addresses are byte addresses. Every register is 32 bits wide and honours WSTRB. 
      - CURVE_X(n, i)
      - RW
      - 0
-     - [15:0] knot start X of knot i of curve n. Degamma curves use [9:0] and read 0 above.
+     - [15:0] X, the start of knot i of curve n ([9:0] for degamma curves)
    * - 0x1004 + 0x100 n + 8 i
      - CURVE_BS(n, i)
      - RW
      - 0
-     - [15:0] BASE, [31:16] SLOPE of knot i of curve n. Regamma curves use BASE[9:0].
+     - [15:0] BASE ([9:0] for regamma curves), [31:16] SLOPE of knot i of curve n
    * - 0x4000 + 0x800 b + 4 w
      - SRAM(b, w)
      - RW
@@ -286,9 +295,9 @@ of a word that has not been written since power-up returns an undefined value. W
 that no frame uses (above 509 or 278) can be written and read like the others. The columns and the
 zone gain of a frame's first line are fetched ahead of the frame, and a host access to any memory bank
 between frames makes the block fetch them again once the access has completed, so every write made
-in the vertical blanking reaches the whole next frame. Finish such writes at least 1 us before the
-frame's first pair: a frame that arrives while the fetch is still running waits for it in the input
-FIFO, and can overflow it.
+in the vertical blanking reaches the whole next frame. Finish every memory access, reads included, at
+least 1 us before the frame's first pair, because a frame that arrives while the fetch is still
+running waits for it in the input FIFO and can overflow it.
 
 Aging window
 ^^^^^^^^^^^^
@@ -297,8 +306,8 @@ Banks 0 to 3 are shared with the stress accumulation, which updates them on ever
 reach them only while the aging window is open. The window opens once the last pair of a frame has
 been written to every stress bank, and it is also open after reset and while input is being dropped.
 It closes when the first pair of the next frame is read from the input FIFO. STATUS[2] shows it. An
-access to banks 0 to 3 while the window is closed completes with SLVERR and has no effect. To read and
-clear a sum, read the word and then write 0 to it.
+access to banks 0 to 3 while the window is closed completes with SLVERR, reads 0 and has no effect.
+To read and clear a sum, read the word and then write 0 to it.
 
 Host and pipeline on one bank
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -311,9 +320,9 @@ the order is free. Write these banks in vertical blanking when a frame must use 
 Curves
 ^^^^^^
 
-Curve knots take effect as they are written. A pair that is processed while a curve is being rewritten
-gets an unspecified value, so rewrite curves in vertical blanking. Each 32-bit knot word is written
-at one core clock edge, so a pair sees every knot word either wholly as it was or wholly as written.
+Curve knots take effect as they are written. A pair processed while a curve is rewritten may mix old
+and new knot words, each whole. A pair read from the input FIFO after the write's response uses the
+new word. Rewrite curves in vertical blanking when a frame must use one consistent set.
 
 AXI4-Lite behaviour
 -------------------
@@ -340,39 +349,58 @@ Resets
      - Effect
    * - rst_n low
      - 50 ns
-     - Clears every control register of all four domains at once, whether or not the clocks run. Each
-       domain leaves reset two of its own clock edges after rst_n rises, clk_cfg starts two clk_core
-       edges after rst_n rises, and the configuration domain follows two clk_cfg edges later. Curves,
-       registers, the peak gain and the stress logic return to their reset values. The memory banks
-       keep their contents.
+     - Clears the control registers of all four domains at once, whether or not the clocks run. Each
+       domain leaves reset at the second rising edge of its own clock after rst_n rises. clk_cfg first
+       rises at the third clk_core edge after rst_n rises, and the first transaction can be accepted
+       at its fourth rising edge. The clk_rx domain also waits for rx_hold, which falls at the ninth
+       clk_core edge after rst_n rises when rx_lock is high and stby_req is low. Curves, registers,
+       the peak gain and the stress logic return to their reset values. The memory banks keep their
+       contents. Their selects change only at a rising edge of clk_core, and rst_n clears them at the
+       next clk_core edge, so an access that the reset interrupts is made whole or not made and no
+       word is left undefined.
    * - rx_lock low
      - 4 clk_core cycles
-     - Resets the clk_rx domain alone. The frame in progress is abandoned, and output resumes with the
-       first frame that starts after the lock has been seen for three clk_core cycles and clk_rx runs.
-       A low pulse of 2 clk_core cycles or less is filtered out.
+     - Resets the clk_rx domain alone. The frame in progress is abandoned. rx_hold falls at the
+       seventh clk_core edge after rx_lock rises, and output resumes with the next frame that the
+       receiver takes (section Input video). A low pulse of 2 clk_core cycles or less is filtered out.
 
-A reset of the clk_rx domain does not touch the other domains, the registers or the memories. The
-output of a frame that was complete before the lock was lost is sent whole.
+A count of clock edges from a change of rst_n, rx_lock, stby_req or rx_hold can be one edge longer
+when the change comes too close to an edge. A reset of the clk_rx domain does not touch the other
+domains, the registers or the memories. The output of a frame that was complete before the lock was
+lost is sent whole.
 
 Standby
 -------
 
-Raise stby_req to enter standby. The block stops accepting AXI4-Lite transactions, abandons the frame
-in progress, lets the pipeline and the stress updates drain, completes the internal action of any
-transaction already accepted, and then raises stby_ack. stby_ack rises at most 64 clk_core cycles
-after stby_req reaches the block, even when clk_rx or clk_tx are stopped or the master is idle. A
-transaction whose valid signals are high within 4 clk_core cycles after stby_req rises may still be
-accepted, and then completes before stby_ack rises. Otherwise it is accepted after stby_req falls.
-Either way it completes once, with its correct response. A
-handshake that is still open at that point (a response not yet taken) stays open across standby. Once
-stby_ack is high, clk_core and clk_cfg can be stopped. Restart the clocks before you lower stby_req.
-stby_ack then falls, and output resumes with the first frame that starts once the lock has been seen
-for three clk_core cycles. Stress sums, curves, registers, memory contents and the peak gain are kept.
+Raise stby_req to enter standby. Hold stby_req high until stby_ack rises, because stby_ack can still
+rise for a few cycles after a request is withdrawn. The block stops accepting AXI4-Lite transactions,
+abandons the frame in progress, lets the pipeline and the stress updates drain, completes the
+internal action of any transaction already accepted, and then raises stby_ack. stby_ack rises at
+most 64 clk_core cycles after stby_req reaches the block, even when clk_rx or clk_tx are stopped or
+the master is idle. Standby forces the lock filter to lost without setting LOCK_LOST.
+
+A transaction whose valid signals are high within 4 clk_core cycles after stby_req rises may still be
+accepted. Its internal action completes before stby_ack rises, and its response can appear only
+after the clocks restart. Otherwise it is accepted after stby_req falls. Either way it completes
+once, with its correct response. A handshake that is still open when stby_ack rises (a response not
+yet taken) stays open across standby.
+
+Once stby_ack is high, clk_core and clk_cfg can be stopped. Restart the clocks before you lower
+stby_req. stby_ack then falls, rx_hold falls at the eighth clk_core edge after stby_req falls when
+rx_lock is high, and output resumes with the next frame that the receiver takes (section Input
+video). Stress sums, curves, registers, memory contents and the peak gain are kept.
 
 Stops of clk_rx and clk_tx
 --------------------------
 
 When clk_rx stops, the frame in progress is incomplete, and the block abandons it when the next frame
 starts or when the lock is lost. When clk_tx stops, the output FIFO fills, the input FIFO overflows
-and the frame is abandoned. Frames that were complete before the stop are sent whole when clk_tx runs
-again, and the next pair after them opens a complete frame.
+and the frame is abandoned.
+
+When clk_tx runs again, the frames that were complete before the stop are sent whole. Up to 4 pairs
+of the abandoned frame can follow them, the first of which can carry tx_sof (section Output video),
+and the next pair with tx_sof after them opens the next frame. A frame whose first pair comes at
+least 64 clk_tx cycles and 40 clk_core cycles after clk_tx runs again, or after tx_ready returns from
+a stall that overflowed the input FIFO, is sent whole. A frame whose first pair comes earlier, while
+the output drains its backlog and skips the abandoned entries, can overflow the input FIFO and is
+then abandoned.

@@ -128,8 +128,9 @@ abandoned count while they pass stage 9.
 Peak limiter
 ^^^^^^^^^^^^
 
-The load of a pair is the sum of its eight values P' shifted right by 8, and the frame load L is the
-saturating 32-bit sum over the frame. When a frame completes (its last pair passed stage 9):
+The load of a pair is (P'R + P'G + P'B + P'W of both pixels) >> 8, summed before the shift. The frame
+load L is the saturating 32-bit sum of the pair loads over the frame. When a frame completes (its
+last pair passed stage 9):
 
 * If PEAK_EN is 0, PG becomes 256.
 * Else T = 256 if L <= PEAK_BUDGET, otherwise T = floor(PEAK_BUDGET x 256 / L), and PG becomes
@@ -151,24 +152,30 @@ Frame handling
 
 The receiver side tags each pair it writes into the input FIFO as the first pair of a frame, the last
 pair of a line, or a pair that follows too short a blanking (interface page, section Input video).
-The core reads the FIFO in one of three states.
+Its blanking count leaves reset full, so the first frame after a reset of the receive side (rst_n,
+lock loss or standby) is judged by its rx_vs alone. That frame is taken when its rx_vs comes after the
+receiver leaves reset, whatever the time since the reset. The core reads the FIFO in one of three
+states.
 
 * In FRAME it reads a pair when the FIFO holds one, the output FIFO has a free entry counting the
   pairs in flight, the demura unit has the line's columns, and 16 cycles have passed since the
-  previous line's last pair (the line gap). It checks every line against WIDTH / 2 pairs and the frame
-  against HEIGHT lines.
+  previous line's last pair was read (the line gap). It checks every line against WIDTH / 2 pairs
+  and the frame against HEIGHT lines.
 * After a frame ends, complete or abandoned, DROP discards entries until one that starts a frame is at
   the head of the FIFO.
-* WAIT then reads that first pair only when 64 cycles have passed since the previous frame ended (the
-  frame gap), the pipeline is empty, the peak limiter has finished its update, any output FIFO flush
-  is done, and the demura unit has line 0.
+* WAIT then reads that first pair only when the frame gap has passed, the pipeline is empty, the peak
+  limiter has finished its update, any output FIFO flush is done, and the demura unit has line 0. The
+  frame gap is 64 cycles from the read of the last pair of a frame that completes. An abandoned frame,
+  a hold (lock loss or standby) and a reset start no gap.
 
-The line and frame gaps are enforced by the core itself, whatever the FIFO holds. They give the demura
-unit time to fetch the first two grid columns of a line (at most 16 cycles) and the peak limiter time
-for its division (9 quotient bits) before the next frame. If an output stall has used up the input's
-blanking, the input FIFO overflows during the gap and that frame is abandoned, so a frame never runs
-with stale gains. The minimum blanking at the input (16 clk_rx cycles per line, 64 per frame) covers
-the gaps at the highest clk_rx rate with room to spare in the 16-entry FIFO.
+The line and frame gaps are enforced by the core itself, whatever the FIFO holds, and count from the
+last pair read. They give the demura unit time to fetch the first two grid columns of a line (at most
+16 cycles) and the peak limiter time for its division (9 quotient bits) before the next frame. Only a
+frame that completes needs the division, so no gap follows an abandoned frame, a hold or a reset, and
+the frame after them is not kept waiting while the input FIFO fills. If an output stall has used up the
+input's blanking, the input FIFO overflows during the gap and that frame is abandoned, so a frame
+never runs with stale gains. The minimum blanking at the input (16 clk_rx cycles per line, 64 per
+frame) covers the gaps at the highest clk_rx rate with room to spare in the 32-entry FIFO.
 
 A frame is abandoned on an input FIFO overflow, a geometry or blanking fault, lock loss or standby.
 The pairs in flight are discarded, the partial peak load is cleared, and the output FIFO is asked to
@@ -177,8 +184,10 @@ pair and the current write pointer) and toggles a request bit, which crosses int
 two-flop synchronizer. The clk_tx side sends the entries ahead of the abandoned frame as usual, then
 steps its read pointer over the abandoned entries one entry per cycle, so its Gray-coded read pointer
 still changes one bit at a time, and toggles an acknowledge back. The core writes nothing until the
-acknowledge arrives. This is why a complete frame is always sent whole, and why the first tx_sof after a
-restart opens a complete frame.
+acknowledge arrives. This is why a complete frame is always sent whole. Up to 4 pairs of the
+abandoned frame can still leave (the pair waiting on the output and those taken while the request
+crosses), and the next pair sent after them carries tx_sof and opens the next frame, which follows the
+same rules (interface page, section Output video).
 
 FIFO sizes
 ^^^^^^^^^^
@@ -186,8 +195,13 @@ FIFO sizes
 A pair holds its output FIFO entry for the 13 cycles in flight plus the pointer round trip through two
 synchronizers each way, about 18 core cycles in all. Pairs arrive at 74.25 / 82.5 = 0.9 per core
 cycle, so the output FIFO needs at least 0.9 x 18 = 16.2 entries to keep up, and 16 would throttle
-the input. It holds 32 pairs of 82 bits. The input FIFO holds 16 pairs of 63 bits, which covers the
-line gap (16 core cycles, 14.4 pairs at the highest input rate) and the synchronizer delay.
+the input. It holds 32 pairs of 82 bits.
+
+The input FIFO holds 32 pairs of 63 bits. It covers the line gap (16 core cycles, 14.4 pairs at the
+highest input rate) and the synchronizer delay. It also covers the fetch of line 0 that follows an
+abandoned frame when the next frame's first pair is already arriving. That fetch is a demura line job
+of 12 steps plus its request and start, about 16 core cycles, in which 14.4 more pairs arrive at 0.9
+pairs per core cycle.
 
 Memories
 --------
@@ -365,11 +379,15 @@ rst_n and (not rx_hold or test_mode), so shifting a chain never clears a flop. W
 the read side of the input FIFO (its read pointer, its copy of the write pointer and the frame state)
 is held clear synchronously in clk_core.
 
-Control and configuration registers have an asynchronous reset. Pipeline data and FIFO storage have
-none and are qualified by valid bits. The curve tables belong to the clk_core domain and are cleared
-by its reset. Each table's write_phase must be cleared by that same reset as the divider flop. With
-the clk_cfg reset, which is released later, it would run inverted to clk_cfg and every table write
-would land a core cycle late, at the clk_cfg edge that ends the strobe.
+Control and configuration registers have an asynchronous reset, except the flops that drive the
+selects of the nine memory macros (csb0, web0 and csb1). A macro samples its selects at a rising edge
+of clk_core, so these flops are cleared synchronously by the core reset and change only at that edge.
+rst_n clears them at the next clk_core edge, so an access that the reset interrupts is made whole or
+not made, and no word is left undefined. Pipeline data and FIFO storage have no reset and are
+qualified by valid bits. The curve tables belong to the clk_core domain and are cleared by its reset.
+Each table's write_phase must be cleared by that same reset as the divider flop. With the clk_cfg
+reset, which is released later, it would run inverted to clk_cfg and every table write would land a
+core cycle late, at the clk_cfg edge that ends the strobe.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +398,10 @@ would land a core cycle late, at the clk_cfg edge that ends the strobe.
      - Reason
    * - rst_n
      - 50 ns
-     - Every control flop clears asynchronously, so the length only has to cover the flops' reset pulse
-       width with margin. No clock needs to run.
+     - Every control flop except the memory selects clears asynchronously, so the length only has to
+       cover the flops' reset pulse width with margin. The memory selects clear at the first clk_core
+       edge, which comes while the core synchronizer still holds its reset, and the macros act only
+       at clk_core edges. No clock needs to run during the pulse.
    * - rx domain (lock loss)
      - 4 clk_core cycles of rx_lock low
      - Two synchronizer stages and three filter samples. rx_hold then stays set for at least three
@@ -405,12 +425,12 @@ section Hysteresis EMI Deglitching. Standby entry forces the filter to lost, so 
 1 are needed after a restart. A filtered loss sets rx_hold, which resets the clk_rx domain
 asynchronously, even with clk_rx stopped, and holds the FIFO's read side. When the lock returns,
 rx_hold falls, the clk_rx domain leaves reset through its synchronizer once clk_rx runs, and output
-resumes at the next frame.
+resumes with the first frame whose rx_vs comes after that (section Frame handling).
 
 clk_tx can stop at any time. The output FIFO then fills, the pipeline stops reading the input FIFO, the
 input FIFO overflows, and the frame is abandoned. When clk_tx runs again, the clk_tx side sends what
-remains of complete frames, skips what is left of the abandoned frame, and the next frame follows from
-tx_sof.
+remains of complete frames and at most 4 pairs of the abandoned frame, skips the rest of that frame,
+and the next frame follows from tx_sof.
 
 Standby uses stby_req and stby_ack. A request, synchronized into clk_core, first stops the slave from
 raising its ready outputs (a ready already raised completes its handshake, and a four-cycle wait lets
