@@ -180,8 +180,11 @@ views: eco
 	$(call stage,views,$(BUILD)/stamps/eco,$(VIEWS_INPUTS),$(BUILD)/views/baselard_pcp.lef,\
 	  for corner in $(VIEW_CORNERS); do VIEW_DB=7_eco VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done)
 
-check-scan: place
-	scripts/scan_check
+# Scan shift simulation of the hand-off netlist
+# The views stage writes that netlist from 7_eco.odb, with every buffer and delay cell that the
+# tree stage, the shift-mode hold repair and the ECO put on the chain links.
+check-scan: views
+	scripts/scan_check $(BUILD)/views/baselard_pcp.v
 
 check-clocks: views
 	CLOCK_CHECK_DB=$(BUILD)/7_eco.odb CLOCK_CHECK_SPEF_DIR=$(BUILD)/views $(OPENROAD) scripts/clock_check.tcl
