@@ -68,7 +68,10 @@
       "+test=restart +seed=2 +rx_ns=16.835 +tx_ns=15.625",
       "+test=resets +seed=3",
       "+test=host +seed=4",
-      "+test=frames +seed=5"
+      "+test=frames +seed=5",
+      "+test=incomplete +seed=6",
+      "+test=receiver +seed=7",
+      "+test=banks +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,8 @@ module baselard_pcp_tb;
     int hblank[$];
     int vblank;
     int missing_hsync_line = -1;
+    int vs_cycles = 4;
+    int hs_cycles = 3;
     int valid_pairs = -1;
     bit truncated = 0;
     int must_complete = -1;
@@ -879,8 +881,8 @@ module baselard_pcp_tb;
     // Vertical blanking with VS and HS pulses
     for (int c = 0; c < f.vblank; c++) begin
       rx_de = 0;
-      rx_hs = c < 3;
-      rx_vs = f.vblank < 6 ? c == 0 : c >= 1 && c < 5;
+      rx_hs = c < f.hs_cycles;
+      rx_vs = f.vblank < 6 ? c == 0 : c >= 1 && c < 1 + f.vs_cycles;
       if ((f.vblank < 6 && c == 0) || c == 1)
         f.t_vs = $realtime;
       rx_cycle();
@@ -900,7 +902,7 @@ module baselard_pcp_tb;
         for (int c = 0; c < f.hblank[y]; c++) begin
           rx_de = 0;
           rx_vs = 0;
-          rx_hs = f.missing_hsync_line != y && (f.hblank[y] < 4 ? c == 0 : c >= 1 && c < 4);
+          rx_hs = f.missing_hsync_line != y && (f.hblank[y] < 4 ? c == 0 : c >= 1 && c < 1 + f.hs_cycles);
           rx_cycle();
           if (!rx_lock && !lock_glitch_active && f.valid_pairs < 0)
             f.valid_pairs = index;
@@ -2605,6 +2607,313 @@ module baselard_pcp_tb;
     check_lost_frames($realtime);
   endtask
 
+  // ---------------------------------------------------------------- incomplete
+  // Frame with one-cycle syncs: VS once in its vertical blanking, HS once in each horizontal blanking
+  function automatic frame_record sync_frame(int pairs_per_line, int lines, int vblank);
+    frame_record f = make_frame(pairs_per_line, lines, 16, vblank);
+    f.vs_cycles = 1;
+    f.hs_cycles = 1;
+    return f;
+  endfunction
+
+  // Check how far a counter moved
+  task automatic check_counter_step(bit [15:0] address, bit [31:0] start, int step, string name, string what);
+    bit [31:0] data;
+    read_counter(address, data);
+    if (data - start != step)
+      fail($sformatf("%s: %s grew by %0d, expected %0d", what, name, data - start, step));
+  endtask
+
+  // Check the two whole frames that follow an abandoned one, and the interrupt bits
+  task automatic check_whole_pair(frame_record first, frame_record second, bit [31:0] frames_before, int whole,
+                                  bit [4:0] must_be_set, bit [4:0] must_be_clear, string what);
+    if (first.matched != 2)
+      fail($sformatf("%s: the first whole frame after the abandoned one did not come out whole", what));
+    else if (second.matched != 2)
+      fail($sformatf("%s: the second whole frame did not come out whole", what));
+    else
+      note($sformatf("incomplete: %s: frames %0d and %0d came out whole", what, first.id, second.id));
+    check_irq(must_be_set, must_be_clear, what);
+    check_counter_step(pcp_model_pkg::ADDR_FRAME_COUNT, frames_before, whole, "FRAME_COUNT", what);
+  endtask
+
+  // Frame one line short, 300 cycles of vertical blanking, then two whole frames. The short frame is
+  // abandoned for geometry when the next one starts, and the next one is taken (interface page, Input
+  // video), so a frame gap counted from the abandonment must not hold it until the input FIFO overflows.
+  task automatic short_frame_then_whole(int width, int lines, string what);
+    frame_record short_frame = sync_frame(width / 2, lines - 1, 80);
+    frame_record first = sync_frame(width / 2, lines, 300);
+    frame_record second = sync_frame(width / 2, lines, 80);
+    bit [31:0] frames_before;
+    note($sformatf("incomplete: %s: %0d lines of %0d pairs, 300 cycles of vertical blanking, two frames of %0d lines",
+                   what, lines - 1, width / 2, lines));
+    host_write(pcp_model_pkg::ADDR_IRQ_STATUS, 32'h1F);
+    read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, frames_before);
+    short_frame.completes_in_model = 0;
+    short_frame.must_complete = 0;
+    first.must_complete = 1;
+    second.must_complete = 1;
+    queue_frame(short_frame);
+    queue_frame(first);
+    queue_frame(second);
+    wait_idle(0);
+    wait_frame_after(second.t_begin, 4.0 * frame_time(width / 2, lines, 16, 80) + 20000.0,
+                     $sformatf("%s: the second whole frame", what));
+    if (short_frame.matched == 2)
+      fail($sformatf("%s: the frame one line short came out as complete", what));
+    check_whole_pair(first, second, frames_before, 2, 5'b00101, 5'b11010, what);
+  endtask
+
+  // Stop clk_rx in active video with the lock held, so that the frame stays incomplete, then send two
+  // whole frames. The cut frame is abandoned for geometry and the first whole frame after the restart
+  // is sent (interface page, Stops of clk_rx and clk_tx).
+  task automatic rx_stop_then_whole(int width, int lines, bit at_line_end);
+    frame_record cut = sync_frame(width / 2, lines, 80);
+    frame_record first;
+    frame_record second;
+    int stop_line = 1 + random(lines - 2);
+    int stop_pair = at_line_end ? width / 2 - 1 : random(width / 2 - 1);
+    realtime stopped = 100.0 * core_period + random_time(300.0 * core_period);
+    string what = $sformatf("clk_rx stopped at line %0d pair %0d", stop_line, stop_pair);
+    bit [31:0] frames_before;
+    disruption_t window;
+    host_write(pcp_model_pkg::ADDR_IRQ_STATUS, 32'h1F);
+    read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, frames_before);
+    cut.completes_in_model = 0;
+    cut.must_complete = 0;
+    queue_frame(cut);
+    wait (driver_busy && driver_line == stop_line && driver_pair == stop_pair);
+
+    // Stop the clock with a pair on the pins, which is taken at the first edge after the restart
+    note($sformatf("incomplete: %s for %0.1f ns, rx_lock high, rest of the frame not sent", what, stopped));
+    window.t_start = $realtime;
+    rx_run = 0;
+    driver_abort = 1;
+    #(stopped);
+    rx_run = 1;
+    wait (!driver_busy);
+    driver_abort = 0;
+    window.t_end = $realtime;
+    disruptions.push_back(window);
+
+    first = sync_frame(width / 2, lines, 80);
+    second = sync_frame(width / 2, lines, 80);
+    first.must_complete = 1;
+    second.must_complete = 1;
+    queue_frame(first);
+    queue_frame(second);
+    wait_idle(0);
+    wait_frame_after(second.t_begin, 4.0 * frame_time(width / 2, lines, 16, 80) + 20000.0,
+                     $sformatf("%s: the second whole frame", what));
+    if (cut.matched == 2)
+      fail($sformatf("%s: the cut frame came out as complete", what));
+    check_whole_pair(first, second, frames_before, 2, 5'b00101, 5'b11010, what);
+  endtask
+
+  task automatic test_incomplete();
+    note("incomplete: configure 32 x 6, clk_rx 74.25 MHz, clk_tx 80 MHz, tx_ready high");
+    configure(32, 6, CURVES_GAMMA, 0);
+    run_frame(sync_frame(16, 6, 80), 1);
+    short_frame_then_whole(32, 6, "one line short at 32 x 6");
+    short_frame_then_whole(32, 6, "one line short at 32 x 6, again");
+
+    note("incomplete: configure 1920 x 4");
+    write_tables(1920, 4, 0);
+    set_geometry(1920, 4);
+    short_frame_then_whole(1920, 4, "one line short at 1920 x 4");
+
+    note("incomplete: clk_rx stopped in active video at 32 x 6");
+    set_geometry(32, 6);
+    rx_stop_then_whole(32, 6, 1);
+    rx_stop_then_whole(32, 6, 0);
+    check_lost_frames($realtime);
+  endtask
+
+  // ---------------------------------------------------------------- receiver
+  // Release the held driver so that the VS of its next frame is sampled at the given rising edge of
+  // clk_rx from now, and return at that edge. The driver starts a frame at the drive point after the
+  // first edge past the release, and its VS falls one cycle into the frame, or in its first cycle
+  // when the vertical blanking is shorter than six cycles.
+  task automatic release_for_vs(frame_record f, int vs_edge);
+    int lead = f.vblank < 6 ? 2 : 3;
+    repeat (vs_edge - lead)
+      @(posedge clk_rx);
+    @(negedge clk_rx);
+    driver_hold = 0;
+    repeat (lead)
+      @(posedge clk_rx);
+  endtask
+
+  // A whole frame, thousands of cycles of blanking, a reset of the receive side, then two whole
+  // frames whose first has its VS soon after the receiver leaves reset and its first pair soon after
+  // that VS. The first is taken because its VS comes at least three clk_rx cycles after rx_hold falls
+  // (interface page, Input video), however short the time since the reset.
+  task automatic receiver_reset_case(int width, int lines, bit standby, int settle_cycles, int vs_edge,
+                                     int vs_to_pair, string what);
+    frame_record first = sync_frame(width / 2, lines, vs_to_pair + 1 >= 6 ? vs_to_pair + 1 : vs_to_pair);
+    frame_record second = sync_frame(width / 2, lines, 80);
+    int idle_cycles = 2000 + random(2000);
+    int low_cycles = 4 + random(17);
+    bit [31:0] frames_before;
+    bit [31:0] drops_before;
+    realtime hold_fall;
+    realtime vs_time;
+    disruption_t window;
+    host_write(pcp_model_pkg::ADDR_IRQ_STATUS, 32'h1F);
+    read_counter(pcp_model_pkg::ADDR_FRAME_COUNT, frames_before);
+    read_counter(pcp_model_pkg::ADDR_DROP_COUNT, drops_before);
+    run_frame(sync_frame(width / 2, lines, 80), 1);
+    driver_hold = 1;
+    first.must_complete = 1;
+    second.must_complete = 1;
+    queue_frame(first);
+    queue_frame(second);
+    #(idle_cycles * rx_period);
+
+    // Reset the receive side. rx_hold falls at the seventh clk_core edge after rx_lock rises, and at
+    // the eighth after stby_req falls (interface page, Resets and Standby).
+    window.t_start = $realtime;
+    if (standby) begin
+      note($sformatf("receiver: %s: standby after %0d cycles of blanking", what, idle_cycles));
+      fork
+        begin
+          @(standby_exit);
+          repeat (8)
+            @(posedge clk_core);
+          hold_fall = $realtime;
+        end
+        standby_cycle(20.0 * core_period + random_time(200.0 * core_period), 0, 0);
+      join
+    end else begin
+      note($sformatf("receiver: %s: rx_lock low for %0d clk_core cycles after %0d cycles of blanking", what,
+                     low_cycles, idle_cycles));
+      lock_drop(low_cycles);
+      repeat (7)
+        @(posedge clk_core);
+      hold_fall = $realtime;
+    end
+    window.t_end = $realtime;
+    disruptions.push_back(window);
+
+    // Send VS at the planned edge
+    repeat (settle_cycles)
+      @(posedge clk_core);
+    release_for_vs(first, vs_edge);
+    vs_time = $realtime;
+    if (rx_vs !== 1'b1)
+      fail($sformatf("%s: rx_vs low at the edge planned for it", what));
+    if (vs_time - hold_fall < 3.0 * rx_period)
+      fail($sformatf("%s: VS only %0.1f ns after rx_hold falls", what, vs_time - hold_fall));
+    note($sformatf("receiver: %s: VS %0.1f clk_rx cycles after rx_hold falls, first pair %0d cycles after VS",
+                   what, (vs_time - hold_fall) / rx_period, vs_to_pair));
+    wait_idle(0);
+    wait_frame_after(second.t_begin, 4.0 * frame_time(width / 2, lines, 16, 80) + 20000.0,
+                     $sformatf("%s: the second whole frame", what));
+    if (first.matched != 2)
+      fail($sformatf("%s: the first frame after the receiver left reset did not come out whole", what));
+    else if (second.matched != 2)
+      fail($sformatf("%s: the second frame after the receiver left reset did not come out whole", what));
+    else
+      note($sformatf("receiver: %s: frames %0d and %0d came out whole", what, first.id, second.id));
+    check_irq(standby ? 5'b00001 : 5'b10001, standby ? 5'b11110 : 5'b01110, what);
+    check_counter_step(pcp_model_pkg::ADDR_FRAME_COUNT, frames_before, 3, "FRAME_COUNT", what);
+    check_counter_step(pcp_model_pkg::ADDR_DROP_COUNT, drops_before, 0, "DROP_COUNT", what);
+  endtask
+
+  task automatic test_receiver();
+    note("receiver: configure 32 x 4");
+    configure(32, 4, CURVES_GAMMA, 0);
+    receiver_reset_case(32, 4, 0, 22, 3, 10 + random(26), "lock lost at 32 x 4");
+    receiver_reset_case(32, 4, 0, 22, 3, 10 + random(26), "lock lost again at 32 x 4");
+    receiver_reset_case(32, 4, 1, 22, 3, 10 + random(26), "standby at 32 x 4");
+
+    // Send VS three clk_rx cycles after the receiver leaves reset, which it does at the second clk_rx
+    // edge after rx_hold falls
+    note("receiver: configure 1920 x 4");
+    write_tables(1920, 4, 0);
+    set_geometry(1920, 4);
+    receiver_reset_case(1920, 4, 0, 0, 5, 3 + random(18), "lock lost at 1920 x 4");
+    receiver_reset_case(1920, 4, 1, 0, 5, 3 + random(18), "standby at 1920 x 4");
+    check_lost_frames($realtime);
+  endtask
+
+  // ---------------------------------------------------------------- banks
+  // Delay from a rising edge of clk_core to a random point at least DRIVE_DELAY away from either edge
+  function automatic realtime off_edge_delay();
+    return DRIVE_DELAY + random_time(core_period / 2.0 - 2.0 * DRIVE_DELAY) + (random(2) == 1 ? core_period / 2.0 : 0.0);
+  endfunction
+
+  // Assert rst_n between clk_core edges while the banks are busy. Each bank's selects may change only
+  // at a rising edge of clk_core, so that an access that a reset meets is made whole or not made
+  // (interface page, Resets). This test puts resets where the banks are accessed, and each word
+  // written across a reset must read back as it was or as written.
+  task automatic test_banks();
+    realtime frame_period = frame_time(63, 4, 20, 72);
+    bit [31:0] id_value;
+
+    note("banks: configure 126 x 4, frames back to back");
+    configure(126, 4, CURVES_GAMMA, 0);
+    id_value = 32'h5043_0100 + 32'(model.segments);
+    auto_pairs = 63;
+    auto_lines = 4;
+    auto_hblank = 20;
+    auto_vblank = 72;
+    auto_frames = 1;
+    wait_frame_after(0, 4.0 * frame_period + 10000.0, "the start");
+
+    // Reset in active video, where the stress banks are written nearly every core cycle
+    for (int n = 0; n < 8; n++) begin
+      int line = 1 + random(3);
+      int pair = 20 + random(40);
+      wait (driver_busy && driver_line == line && driver_pair == pair);
+      @(posedge clk_core);
+      reset_event($sformatf("reset in active video, line %0d pair %0d", line, pair), off_edge_delay(),
+                  pcp_model_pkg::ADDR_ID, id_value, id_value);
+    end
+    auto_frames = 0;
+    wait_idle(800.0 * core_period);
+
+    // Sweep the reset across host writes to banks 4 to 8, after which each word reads as it was or as
+    // written
+    for (int k = 0; k < 16; k++) begin
+      int bank = pcp_model_pkg::BANK_AGING_GAIN + k % 5;
+      int word = 300 + k;
+      bit [15:0] address = pcp_model_pkg::sram_address(bank, word);
+      bit [31:0] old_value = random_word();
+      bit [31:0] new_value = random_word();
+      bit [31:0] data;
+      bit [1:0] response;
+      bit completed;
+      host_write(address, old_value);
+      fork
+        begin
+          bit [1:0] write_response;
+          bit write_done;
+          axi_write(address, new_value, 4'hF, write_response, write_done);
+        end
+        begin
+          wait (cfg_awvalid);
+          @(posedge clk_cfg);
+          repeat (k)
+            @(posedge clk_core);
+          #(off_edge_delay());
+          pulse_reset(RESET_LENGTH);
+        end
+      join
+      axi_read(address, data, response, completed);
+      if (!completed || response != 0 || (data != old_value && data != new_value))
+        fail($sformatf("bank %0d word %0d after a reset %0d core cycles into its write: %h response %0d, expected %h or %h",
+                       bank, word, k, data, response, old_value, new_value));
+      note($sformatf("banks: reset %0d core cycles into a write to bank %0d word %0d, word read back %s", k, bank, word,
+                     pick(data == new_value, "as written", "as it was")));
+      host_write(address, new_value);
+    end
+    reprogram_after_reset();
+    run_frame(make_frame(63, 4, 20, 72), 1);
+
+    check_lost_frames($realtime);
+  endtask
+
   // ---------------------------------------------------------------- main
   initial begin
     realtime period_value;
@@ -2664,6 +2973,9 @@ module baselard_pcp_tb;
       "resets": test_resets();
       "host": test_host();
       "frames": test_frames();
+      "incomplete": test_incomplete();
+      "receiver": test_receiver();
+      "banks": test_banks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
