@@ -74,6 +74,7 @@ module pcp_demura_fetch (
   logic [4:0]  sram_enable;
   logic [4:0]  sram_write;
   logic [4:0]  sram_enable_next;
+  logic [4:0]  sram_write_next;
   logic [8:0]  aging_address;
   logic [8:0]  even_address;
   logic [8:0]  odd_address;
@@ -244,6 +245,8 @@ module pcp_demura_fetch (
     end
   end
 
+  assign sram_write_next = {5{host_grant && host_write}} & host_bank;
+
   // The banks sample these at the rising edge of clk_core, so they clear at an edge and not at the
   // moment the reset asserts: an access that a reset interrupts is then either made whole or not made.
   always_ff @(posedge clk_core) begin
@@ -252,9 +255,15 @@ module pcp_demura_fetch (
       sram_write <= 5'd0;
     end else begin
       sram_enable <= sram_enable_next;
-      sram_write <= {5{host_grant && host_write}} & host_bank;
+      sram_write <= sram_write_next;
     end
   end
+
+  // Check that the selects change only at a rising edge of clk_core
+  // At each edge they must still hold what the previous edge clocked in; a select that the reset's
+  // assertion cleared between edges breaks this.
+  a_select_at_edge: assert property (@(posedge clk_core)
+    {sram_enable, sram_write} == $past(rst_core_n ? {sram_enable_next, sram_write_next} : 10'd0));
 
   always_ff @(posedge clk_core) begin
     if (first_issue) begin

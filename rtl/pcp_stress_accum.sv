@@ -34,6 +34,7 @@ module pcp_stress_accum (
   logic [8:0]      issue_addr;
   logic [1:0]      issue_distance;
   logic [3:0]      issue_read;
+  logic [3:0]      issue_read_next;
   logic            access_valid;
   logic [8:0]      access_zone;
   logic [1:0]      access_distance;
@@ -44,6 +45,7 @@ module pcp_stress_accum (
   logic [8:0]      write_addr;
   logic [3:0]      write_mask;
   logic [3:0]      write_enable;
+  logic [3:0]      write_enable_next;
   logic            host1_valid;
   logic            host1_error;
   logic [3:0]      host1_read;
@@ -105,15 +107,24 @@ module pcp_stress_accum (
   // The banks sample their selects at the rising edge of clk, so these flops clear at an edge of
   // clk and not at the moment the reset asserts: an access that a reset interrupts is then either
   // made whole or not made.
+  assign issue_read_next = {4{s9_read}} | host_read_lanes;
+  assign write_enable_next = {4{add_valid}} | host_write_lanes;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_read <= '0;
       write_enable <= '0;
     end else begin
-      issue_read <= {4{s9_read}} | host_read_lanes;
-      write_enable <= {4{add_valid}} | host_write_lanes;
+      issue_read <= issue_read_next;
+      write_enable <= write_enable_next;
     end
   end
+
+  // Check that the selects change only at a rising edge of clk
+  // At each edge they must still hold what the previous edge clocked in; a select that the reset's
+  // assertion cleared between edges breaks this.
+  a_select_at_edge: assert property (@(posedge clk)
+    {issue_read, write_enable} == $past(rst_n ? {issue_read_next, write_enable_next} : 8'd0));
 
   // Advance zones and forwarding distances
   // The host address and mask take the lane registers whenever no pair occupies them.

@@ -159,6 +159,11 @@ name = "standby_ack_early"
 patch = "tests/cases/faults/standby_ack_early.patch"
 fails = "bench"
 
+[[fault]]
+name = "bank_select_async_clear"
+patch = "tests/cases/faults/bank_select_async_clear.patch"
+fails = "bench"
+
 # The timing model check runs on the built views, so the copy needs the netlist and each corner's
 # parasitics, which are too large to be copied unasked.
 [[fault]]

@@ -2845,7 +2845,8 @@ module baselard_pcp_tb;
 
   // Assert rst_n between clk_core edges while the banks are busy. Each bank's selects may change only
   // at a rising edge of clk_core, so that an access that a reset meets is made whole or not made
-  // (interface page, Resets). This test puts resets where the banks are accessed, and each word
+  // (interface page, Resets). The select assertions of the demura fetch and the stress accumulator
+  // watch that in every test; this one puts resets where the banks are accessed, and each word
   // written across a reset must read back as it was or as written.
   task automatic test_banks();
     realtime frame_period = frame_time(63, 4, 20, 72);
