@@ -23,7 +23,7 @@ Plan review
      - serious
      - A 16-entry output FIFO caps the rate at 0.88 pairs per cycle against 0.9 arriving, and the
        input FIFO overflows in the first line.
-     - Output FIFO of 32 pairs, input FIFO of 16.
+     - Output FIFO of 32 pairs, input FIFO of 32.
      - test=workload: full-width lines at 74.25, 82.5 and 80 MHz, no OVERFLOW, no lost pair, FIGURE
        mpixels_per_s.
    * - O2
@@ -63,8 +63,9 @@ Plan review
      - rx_hold toggles during scan shift and, through the rx reset synchronizer's clear, corrupts the
        bits shifted through the rx domain.
      - The clear is rst_n and (not rx_hold or test_mode).
-     - ``make check-scan``: shift simulation of the placed netlist through all eight chains, with an
-       alternating pattern of 3,998 cycles; passes on commit 2db9bcc.
+     - ``make check-scan``: shift simulation of the hand-off netlist (written from ``7_eco`` by the
+       views stage) through all eight chains, with an alternating pattern; see the README's Scan row
+       for the run that last passed it.
    * - L2
      - serious
      - Lock loss with the FIFO partly full: the write side resets, the read side keeps its pointer
