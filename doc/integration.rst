@@ -3,9 +3,11 @@ Integrating Baselard-PCP
 
 Baselard-PCP is the panel compensation pipeline of the RGBW OLED timing controller. It is delivered
 to the chip's top level as one flat hard block, ``baselard_pcp``, in sky130, with nine SRAM macros,
-about 100,000 standard cells after synthesis and every pin on its south edge. The block is not
-signed off, and the layout of its current netlist is routed but not yet free of router violations.
-The section Known limits lists what is open. The ports and registers are specified in the interface page (Baselard-PCP interface),
+about 105,000 standard cells after synthesis and every pin on its south edge. The block is not
+signed off. The views and layout figures here are release 1.0's (commit 1bb6811). The RTL has since
+changed inside the block, with the same ports, to mend three faults (the README's section Changes
+since release 1.0), and that RTL has no layout yet: expect a taller outline (2,953.66 x 1,729.92 um
+at its floorplan) and new timing models from it. The section Known limits lists what is open. The ports and registers are specified in the interface page (Baselard-PCP interface),
 and the design in the specification.
 
 Views
@@ -476,12 +478,14 @@ divider is bypassed.
    * - Figure
      - Value and run
    * - Chain lengths
-     - 1,533 or 1,534 flops, a spread of 0.07% (CI trial of commit a1255c9, placement)
+     - 1,660 or 1,661 flops, a spread of 0.06% (run of commit 1dfd2e3, placement; release 1.0's
+       netlist: 1,533 or 1,534)
    * - Lockup latches
      - 3 (same run)
    * - Shift simulation through every chain
-     - passed on the layout of commit ce86593, with the earlier netlist's chains of 1,587 flops. Not
-       yet run on the current netlist.
+     - ``make check-scan`` shifts the hand-off netlist, which the views stage writes from ``7_eco``.
+       It has not yet run on a hand-off netlist of the current RTL, which has no layout yet. On the
+       placed and clock-tree netlists of the run of commit 1dfd2e3 every chain shifts.
 
 The stitch (``flow/scripts/stitch.tcl``) orders the flops by clock domain from west to east and cuts
 the sequence into eight balanced chains. Wherever a chain passes into another domain a lockup latch
@@ -532,7 +536,7 @@ Known limits
 
 The block is not signed off. The figures here come from the release run's ``7_eco`` (``make
 signoff`` of commit 1bb6811; run record Timing ECO, section The release run of 1bb6811), whose sign-off
-verdict and open items are in the README and in the release note (``doc/release_1.0.rst``). These
+verdict and open items are in the README and in the release note (Baselard-PCP release 1.0). These
 open items affect integration.
 
 * The timing ECO's detailed route stops after iteration 9 with 1,350 router violations; sign-off

@@ -1,0 +1,91 @@
+Layout of the mended RTL
+========================
+
+Commit 1dfd2e3 changed the RTL of release 1.0 (tag v1.0, commit 1bb6811) in four places, each
+mending a fault that a bench test now shows (test=incomplete, test=receiver, test=banks):
+
+- the frame controller's line and frame gaps count from the last pair read, so an abandoned frame,
+  a hold or a reset no longer starts the 64-cycle frame gap;
+- the input FIFO holds 32 pairs instead of 16, so that the first pair of a frame that follows an
+  abandoned one can wait for the fetch of line 0 at full width and the highest input rate;
+- the receiver's blanking count leaves reset full;
+- the flops that drive the nine banks' selects clear synchronously, at a clk_core edge.
+
+Commit 5ce3050 added assertions on those selects, which synthesis drops. This record holds the first
+run of the mended RTL and the placement probes that followed it.
+
+Run of 1dfd2e3
+--------------
+
+``make gds views`` on a clean clone of commit 1dfd2e3, with an empty ``build/`` and the locked limits
+beside the clone, from 13:39 UTC on 2026-12-27, 7 threads a stage and 14 for detailed routing. No
+stage was run or stamped by hand. Stage figures, from the flow's logs:
+
+- synthesis: 104,727 cells (release 1.0: 100,043), 953,009 um2 of standard cells after scan.
+- floorplan: sized as always at 43% utilization, so the band grew from 765.3 to 806.7 um and the
+  outline to 2,953.66 x 1,729.92 um (5.110 mm2, aspect 1.71; the limit is 5.26 mm2).
+- placement (1,030 s): uniform density 0.580 (release 0.560), worst setup -0.017 ns and hold
+  +0.048 ns after repair; core reset tree of 445 buffers to 2,744 pins; eight chains of 1,660 or
+  1,661 flops (13,283 scan flops, 2,178 of them on clk_rx), 3 lockup latches.
+- clock trees (1,066 s): setup -0.081 ns and hold -0.474 ns after the tree stage's repair; shift
+  hold +0.100 ns after its repair.
+- global route (457 s): 2,169 overflow units (met1 585, met2 69, met3 1,401, met4 114; release
+  728), 58.96% of the resources, 9.47 m of wire; routed estimate -4.741 ns setup, -1.082 ns hold and
+  2,832 slew violations.
+- detailed routing: 181,336 violations after iteration 0, then 138,403, 133,235, 72,359, 49,449,
+  40,432, 35,746, 32,472 and 29,940 after iteration 8, against 152,720 after iteration 0 and 1,076
+  after iteration 10 in the release run. At about 25 minutes an iteration and no longer halving,
+  the run could not reach the ECO and sign-off in the time left, and it was stopped in iteration 9.
+  No database of this stage was written.
+
+Where the overflow lies
+^^^^^^^^^^^^^^^^^^^^^^^
+
+In 200 um bins of the congestion report the overflow gathers where it did in release 1.0, below and
+round the degamma curve tables: 426 units at (1400, 0) um, 266 at (1200, 0), 243 at (1400, 200),
+147 and 126 at (1400, 600) and (1400, 400), then the regamma tables at (2400, 400) to (2400, 600)
+with about 100 each. Counted by the nets named at each overflowing edge, u_degamma leads by far
+(17,427), then u_regamma (5,469) and the top level (2,777); the input FIFO does not appear. Its
+cells (about 9,500) sit in the west of the band, x 0 to 700 um, where the rows are 60 to 71% full.
+
+Cell area in 100 um bins of the placement (3_place) puts the degamma tables between x = 1,100 and
+1,600 um, south of y = 300 um, at 47 to 64% of the rows, while the bins between x = 600 and 1,100 um
+at the same height, under the screen that the placement puts there at 65%, are 28 to 44% full.
+The degamma tables are pressed between that screen and the one at 70% east of x = 1,750 um.
+
+Placement probes
+----------------
+
+Each probe ran the flow's placement, clock-tree and global-route scripts of commit 1dfd2e3 on the
+run's power-grid database (``2_3_pdn.odb``) in a scratch copy, 7 threads each, two side by side,
+with one change to ``flow/scripts/place.tcl``. The figures are the global route's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Placement
+     - Usage
+     - Overflow
+     - Routed estimate setup (ns)
+     - Where the overflow lies (200 um bins, units)
+   * - run of 1dfd2e3: screens as in release 1.0
+     - 58.96%
+     - 2,169
+     - -4.741
+     - (1400, 0) 426, (1200, 0) 266, (1400, 200) 243
+   * - P2: the screen at 65% west of the degamma tables (x 560 to 1,150 um) removed
+     - 60.07%
+     - 1,204
+     - -2.740
+     - (1000, 0) 161, (800, 0) 127, (2000, 600) 127, (2000, 800) 110, (1400, 800) 102
+   * - P3: that screen moved onto the degamma tables (x 1,100 to 1,700 um, 75%)
+     - 56.79%
+     - 1,410
+     - -4.359
+     - (800, 0) 308, (1000, 0) 169, (800, 200) 161, (1400, 800) 113
+
+Without the west screen the degamma tables spread west into the rows that it had kept at 28 to 44%,
+and the overflow under them fell to a third; the screen on the tables themselves pushed them west
+too, but packed them against the band's south edge there. In both, u_degamma is still the unit most
+named at the overflowing edges (6,150 and 12,897 mentions), with u_regamma next.

@@ -6,7 +6,16 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**. Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
+The block is **not signed off**, and the RTL at this commit has **no layout yet**. Since release
+1.0, commit 1dfd2e3 mends three faults that the bench now shows (a whole frame lost after an
+incomplete one or a mid-frame stop of clk_rx, the first frame after a reset of the receiver dropped,
+and the memory banks' selects cleared by rst_n between clock edges), and commit 5ce3050 asserts
+that the selects change only at a clock edge (section Changes since release 1.0). The first run of
+the mended RTL overflowed at global route by 2,169 units (release 1.0: 728), was left at 29,940
+router violations after detailed-routing iteration 8 and was stopped (`runs/mended.rst`). The
+layout, sign-off and layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
+
+Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
 on a clean clone of that commit, with an empty `build/`, ran every stage from synthesis to the
 timing ECO, the GDS, the views, the project's five checks and `signoff run`, which ended **SIGNOFF
 OPEN** with no failing check (`runs/signoff_release_excerpt.txt`, `runs/signoff.csv`; run record
@@ -46,6 +55,21 @@ Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO
 and `runs/routed_eco_guides_trial.png` (trials A, 8df36c0, and B, 6aac557, of the ECO's routing on old
 guides).
 
+## Changes since release 1.0
+
+Each fault below has a bench test that fails on the RTL of commit 3d070b3 (release 1.0's RTL) and
+passes on this commit's (`make bench` of this commit: lock, design and bench pass, 9 runs).
+
+| Fault | Mend | Test |
+|---|---|---|
+| The whole frame after an incomplete frame, or after a mid-frame stop of clk_rx with the lock held, is lost: the frame gap restarted at the abandonment and the input FIFO filled while line 0 was fetched | gaps count from the last pair read; input FIFO of 32 pairs (1dfd2e3) | `test=incomplete` (16 misses on 3d070b3) |
+| The first frame after a reset of the receiver (rst_n, lock loss, standby) is dropped as BLANKING | the receiver's blanking count leaves reset full; a hold starts no gap (1dfd2e3) | `test=receiver` (20 misses on 3d070b3) |
+| rst_n between clk_core edges changes a bank's select at a time unrelated to its clock, which can leave the addressed word undefined | the selects' flops clear at a clk_core edge (1dfd2e3); assertions `a_select_at_edge` in the demura fetch and the stress accumulator (5ce3050) | `test=banks`, and the deliberate fault `bank_select_async_clear`, on which test=resets, test=host and test=banks fail |
+| The scan shift simulation judged the placed netlist, not the one handed off | `make check-scan` shifts the hand-off netlist that the views stage writes from `7_eco`, within `make signoff` (3c816d5) | passes on the 3_place and 4_cts netlists of the run of 1dfd2e3 and fails with one link broken; not yet run on a hand-off netlist, since the mended RTL has no layout |
+
+The interface page, the specification and the integration notes state the behaviour at the ports
+that these changes give (commit 264380c).
+
 ## Targets and results
 
 Routed and sign-off figures come from `signoff run` in the release run (`make signoff` of commit
@@ -53,21 +77,21 @@ Routed and sign-off figures come from `signoff run` in the release run (`make si
 `check-clocks`, `check-reset`, `check-model`). Bench, mutant, coverage and gate-level figures come
 from the same sign-off run. The layout of this run repeats, figure for figure, those of the release
 run of 4301d24 and of the earlier candidate c50a065, whose stage scripts are the same.
-RTL is frozen at commit 7409042: later RTL changes need a reason from a report, a review or a
-failing test.
+RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answer a failing test
+(section Changes since release 1.0).
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s | bench `test=workload`, release run (1bb6811) | met |
-| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist | sign-off `bench`, `gatesim`, release run (1bb6811) | met in simulation |
+| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s, the same on the mended RTL | bench `test=workload`, release run (1bb6811); `make bench` of 093bdf7 | met |
+| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist of 1bb6811; on the mended RTL it passes, with `test=incomplete` and `test=receiver` for stops and resets that break a frame; no netlist of the mended RTL simulated yet | sign-off `bench`, `gatesim`, release run (1bb6811); `make bench` of 093bdf7 | met in simulation on the RTL |
 | Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, release run (1bb6811) | met in simulation |
 | Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (1bb6811) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, release run (1bb6811) | met |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches (CI trial of 2dbac72, same RTL and bench); passes in the release run | sign-off `coverage` | met |
-| Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells | synthesis of 7409042 | below the size check; 2.6 times the plan, open |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20, in the release run and on the mended RTL and bench | sign-off `mutants`, release run (1bb6811); `make bench` of 093bdf7 | met |
+| Coverage | 90% of lines and branches | 99.0% of lines (1,019 of 1,029), 98.6% of branches (437 of 443) on the mended RTL and bench; passes in the release run | sign-off `coverage`, `make bench` of 093bdf7 | met |
+| Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells; 104,727 for the mended RTL (run of 1dfd2e3, `runs/mended.rst`) | synthesis of 7409042 and of 1dfd2e3 | below the size check; 2.7 times the plan, open |
 | Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (1bb6811) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
-| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation passes | `make check-scan`, release run (1bb6811) | met |
+| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation of the placed netlist passes (release run); the mended RTL's placement gives 8 x 1,660 or 1,661 flops, 0.06%, and `make check-scan` now shifts the hand-off netlist, which the mended RTL does not have yet | `make check-scan`, release run (1bb6811); run of 1dfd2e3 | chain balance met; shift simulation of a hand-off netlist not run |
 | Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing; -1.044 ns (trial A, 8df36c0) and -1.315 ns (trial B, 6aac557) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
 | Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer; -0.096 ns (trial A, 8df36c0) and -0.514 ns (trial B, 6aac557) at ss, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
 | Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (1bb6811) | met |
@@ -87,7 +111,7 @@ failing test.
 | Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, release run (1bb6811) | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 2dbac72) | met |
 | Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.338 ns at cfg_awvalid (limit 0.727), hold +0.200 ns at rx_pixel0[22] (limit 0.404), clk_core latency -0.249 ns (limit 0.364), at ss | `make check-model`, release run (1bb6811) | met |
-| Deliberate faults | each caught by a check | 6 of 6 | sign-off `faults`, release run (1bb6811) | met |
+| Deliberate faults | each caught by a check | 6 of 6 in the release run; the seventh, `bank_select_async_clear`, fails the bench in a copy (bench run by hand, not yet by sign-off's `faults`) | sign-off `faults`, release run (1bb6811) | met for the six; the seventh not yet judged by sign-off |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
@@ -105,7 +129,7 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make eco` | timing ECO on the routed layout: sign-off extraction, then repair in four sessions on sign-off's parasitics (register clock pin slew and long clock wires at tt; func at ss with long-wire buffers; func at ff; shift), then a global route of the changed nets alone and their detailed route, and antenna diodes when at most 100 nets break the rule; its `7_eco` database is what the GDS, the views, the clock check and sign-off take |
 | `make views` | LEF, Liberty, SPEF (calibre rules, as sign-off extracts) for each corner, netlist, SDC and pin order from the ECO's database |
 | `make check-floorplan` | utilization, keep-outs, orientations, pins, layers and scan chain balance |
-| `make check-scan`, `make check-clocks`, `make check-reset` | scan shift simulation, skew and insertion, four-state reset simulation |
+| `make check-scan`, `make check-clocks`, `make check-reset` | scan shift simulation of the hand-off netlist (the views stage's, from `7_eco`), skew and insertion, four-state reset simulation |
 | `make check-model` | each corner's Liberty model at a one-instance top against the routed netlist with its SPEF, port by port |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | everything from a clean checkout to GDS and views, the project's checks and the full sign-off, whose figures it writes to `runs/signoff.csv` |
@@ -125,5 +149,5 @@ command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/integration.rst`: notes for the chip's top level
 - `doc/release_1.0.rst`: what release 1.0 holds, its figures and its open items
-- `runs/index.rst`: the table of runs and their records
+- `runs/index.rst`: the table of runs and their records; `runs/mended.rst`: the first run of the mended RTL and the placements that followed
 - `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`) from the release run's `7_eco`
