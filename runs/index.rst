@@ -426,6 +426,33 @@ unless the row says sign-off. Records of the runs that decided something are lin
        sign-off's routing check; 1,374 antenna nets
      - 100,043 after synthesis
      - not read
+   * - 1dfd2e3 (mended RTL)
+     - clean-clone ``make gds views``, stopped in detailed-routing iteration 9 (``mended.rst``)
+     - -4.741 (routed estimate at global route)
+     - not read
+     - -1.082 (routed estimate)
+     - 2,169
+     - 29,940 router violations after iteration 8
+     - 104,727 after synthesis
+     - 0.953 cells after scan (outline 5.110)
+   * - 1dfd2e3, probe P2 (west screen removed)
+     - placement, trees, global route (``mended.rst``, Placement probes)
+     - -2.740 (routed estimate)
+     - not read
+     - -0.737 (routed estimate)
+     - 1,204
+     - not routed
+     - 104,727 after synthesis
+     - 0.953 cells after scan
+   * - 1dfd2e3, probe P3 (screen moved onto the degamma tables)
+     - placement, trees, global route (``mended.rst``, Placement probes)
+     - -4.359 (routed estimate)
+     - not read
+     - -0.430 (routed estimate)
+     - 1,410
+     - not routed
+     - 104,727 after synthesis
+     - 0.953 cells after scan
 
 Records
 -------
@@ -444,3 +471,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3) and the placement probes that followed it.
