@@ -84,8 +84,26 @@ with one change to ``flow/scripts/place.tcl``. The figures are the global route'
      - 1,410
      - -4.359
      - (800, 0) 308, (1000, 0) 169, (800, 200) 161, (1400, 800) 113
+   * - P4: as P2, with one site of padding each side of every u_degamma cell during placement
+     - 60.17%
+     - 1,273
+     - -3.987
+     - (1000, 0) 182, (800, 0) 154, (2000, 600) 123, (1400, 800) 121
+   * - P5: as P2, with that padding on every u_degamma and u_regamma cell
+     - 60.53%
+     - 1,245
+     - -3.666
+     - (800, 0) 162, (1000, 0) 162, (2000, 600) 126, (1400, 800) 110
 
 Without the west screen the degamma tables spread west into the rows that it had kept at 28 to 44%,
 and the overflow under them fell to a third; the screen on the tables themselves pushed them west
 too, but packed them against the band's south edge there. In both, u_degamma is still the unit most
 named at the overflowing edges (6,150 and 12,897 mentions), with u_regamma next.
+
+P4 and P5 asked whether the tables' pin density, rather than their place, sets the overflow under
+them: padding their cells spread them over more rows but left the same bins over by about as much,
+and cost setup, so the padding is not kept. The flow now places without the west screen (P2), the
+best of the four on both overflow and the routed estimate, though still above release 1.0's 728
+units; whether it routes has not been run. What remains lies under the degamma tables at the band's
+south edge, at the band's top under the column gap between the two middle demura banks, and between
+x = 2,000 and 2,200 um in the screened middle of the band's east half.

@@ -16,15 +16,18 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # Screen the congested regions
 # Partial blockages screen the regions that overflowed at global routing during global placement
-# only: the regamma evaluators and the output FIFO in the south-east, the band east of the aging-gain
-# bank, and the middle of the band's east half up to the band's top. On the 730.8 um band a
+# only: the regamma evaluators and the output FIFO in the south-east, and the middle of the band's
+# east half up to the band's top. On the 730.8 um band a
 # five-iteration route overflowed by 21,259 units without them, 13,847 with the first alone and 5,979
 # with all three. On the 765.3 um band the router's violations and the global route's overflow
 # gathered in the degamma curve tables east of the aging-gain bank and in the regamma tables: their
 # knot registers, the mux trees that read them and the gated clocks' delay chains. Screens of 65
-# and 70 there took the global route from 1,159 to 728 overflow units (runs/closure.rst). Each entry
-# is a box in um and the share of its sites that cells may fill; a screen takes that share of the
-# placer's density in its box, and overlapping screens add.
+# and 70 there took the global route from 1,159 to 728 overflow units (runs/closure.rst). With the
+# 32-pair input FIFO the degamma tables were pressed between the screen at 65% west of them (x 560 to
+# 1,150 um) and the one at 70% east of them, and the global route overflowed by 2,169 units; without
+# the west screen they spread west and it overflowed by 1,204 (runs/mended.rst). Each entry is a box
+# in um and the share of its sites that cells may fill; a screen takes that share of the placer's
+# density in its box, and overlapping screens add.
 set band_top 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -37,7 +40,6 @@ foreach inst [$block getInsts] {
 set band_top [ord::dbu_to_microns $band_top]
 set placement_screens [list \
     {2100 5.44 2948.14 600} 85 \
-    {560 5.44 1150 320} 65 \
     {1750 120 2200 560} 70 \
     [list 1750 300 2400 $band_top] 88]
 set screens {}
