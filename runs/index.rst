@@ -453,6 +453,24 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 104,727 after synthesis
      - 0.953 cells after scan
+   * - 1dfd2e3, probe P4 (P2 with u_degamma cells padded)
+     - placement, trees, global route (``mended.rst``, Placement probes)
+     - -3.987 (routed estimate)
+     - not read
+     - -0.682 (routed estimate)
+     - 1,273
+     - not routed
+     - 104,727 after synthesis
+     - 0.953 cells after scan
+   * - 1dfd2e3, probe P5 (P2 with u_degamma and u_regamma cells padded)
+     - placement, trees, global route (``mended.rst``, Placement probes)
+     - -3.666 (routed estimate)
+     - not read
+     - -0.497 (routed estimate)
+     - 1,245
+     - not routed
+     - 104,727 after synthesis
+     - 0.953 cells after scan
 
 Records
 -------

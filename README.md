@@ -12,8 +12,11 @@ incomplete one or a mid-frame stop of clk_rx, the first frame after a reset of t
 and the memory banks' selects cleared by rst_n between clock edges), and commit 5ce3050 asserts
 that the selects change only at a clock edge (section Changes since release 1.0). The first run of
 the mended RTL overflowed at global route by 2,169 units (release 1.0: 728), was left at 29,940
-router violations after detailed-routing iteration 8 and was stopped (`runs/mended.rst`). The
-layout, sign-off and layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
+router violations after detailed-routing iteration 8 and was stopped (`runs/mended.rst`). Of four
+placement probes that followed, placing without the screen west of the degamma tables gave the
+least overflow (1,204 units) and the best routed estimate (-2.740 ns against -4.741 ns), and the
+flow now places that way (commit a493787); no full run of it has been made. The layout, sign-off
+and layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
 
 Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
 on a clean clone of that commit, with an empty `build/`, ran every stage from synthesis to the
