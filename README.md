@@ -136,7 +136,7 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make check-model` | each corner's Liberty model at a one-instance top against the routed netlist with its SPEF, port by port |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | everything from a clean checkout to GDS and views, the project's checks and the full sign-off, whose figures it writes to `runs/signoff.csv` |
-| `make ci` | what CI runs (`bash .ci/run`): the bench, mutants and coverage, then placement without its repairs (`PLACE_REPAIR=0`), the floorplan check, early sign-off and the reset check; 10 minutes in a clean-clone trial of 2dbac72 |
+| `make ci` | what CI runs (`bash .ci/run`): the bench, mutants and coverage, then placement without its repairs (`PLACE_REPAIR=0`), the floorplan check, early sign-off and the reset check; 16 minutes in a clean-clone trial of 8f5080d, with an empty HOME |
 
 The test command is `bash .ci/run`. A stage runs again only when the content of its inputs changes.
 Results go to `build/`, which you can make a link to a larger disk.
