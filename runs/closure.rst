@@ -892,7 +892,7 @@ ECO (section Timing of this layout before the ECO above).
        their half-perimeter in place of 4.26 (its detailed route stood at 16,720 violations after
        iteration 6 against 2,046, and was stopped; ``runs/eco.rst``, Where sign-off parts from the
        ECO's timer); (6) the ECO's changed nets routed on the routing stage's guides, trials A
-       (commit 8df36c0) and B (commit 6aac557), on a local branch (``runs/eco.rst``, Changed nets
+       and B, whose commits this repository does not hold (``runs/eco.rst``, Changed nets
        on their old guides)
      - -1.770 ns at the fourth run's ``6_final`` before any ECO; -1.804 ns after the ECO
        (release run); -1.044 ns in trial A and -1.315 ns in trial B, with more router violations

@@ -534,8 +534,8 @@ once, and those guides are still in the database: of the 4,132 changed nets, 3,1
 the other 941 are the repair steps' new nets, which have none. 1,938 of the 3,191 have every pin
 inside their guides, and 882 more have none further than 10 um from them (the legalizer's moves).
 
-Trial A (the scripts of 1bb6811 with the change given at the end of this section; commit 8df36c0
-of a local branch, not on main): a changed net whose pins all lie within two global-route cells
+Trial A (the scripts of 1bb6811 with the change given at the end of this section; its commit
+was on a local branch that this repository does not hold): a changed net whose pins all lie within two global-route cells
 (13.8 um) of its old guides keeps them, and only the 941 new nets and the 303 nets whose pins
 moved further go to the global router (1,244 nets). ``make signoff`` in a clean clone of that
 commit, with the release run's stages up to ``6_2_route`` taken over by their content stamps
@@ -554,7 +554,7 @@ in ``runs/signoff_eco_guides_trial_a_excerpt.txt``, layout in ``runs/routed_eco_
 drawn by ``scripts/layout_picture.py`` from the trial's ``7_eco.def``):
 
 ========================= ============================== ==============================
-Check                     release run (1bb6811)          trial A (8df36c0)
+Check                     release run (1bb6811)          trial A
 ========================= ============================== ==============================
 setup at ss, func         -1.804 ns, 200 endpoints,      -1.044 ns, 48 endpoints,
                           TNS -133.8 ns                  TNS -15.86 ns
@@ -575,7 +575,7 @@ port-register spread pass. But the global router had routed the new nets on room
 nets' routes needed, since those nets had no wires while it ran, and the detailed router fell
 more slowly than the release run's from iteration 1 on (25,698 against 15,948).
 
-Trial B (commit 6aac557 of the same branch, not on main; the same rule for keeping guides): the
+Trial B (a second commit on the same branch, not in this repository; the same rule for keeping guides): the
 kept nets keep their old wires
 while the global router routes the other 1,244, so that it counts the room that they will take
 again, and lose them just before the detailed route. ``make signoff`` in a second clean clone, with
@@ -593,7 +593,7 @@ the same stages taken over, ran to the end:
   ``7_eco.def``, with the arguments that ``make routed-picture`` gives it.
 
 ========================= ============================== ==============================
-Check                     release run (1bb6811)          trial B (6aac557)
+Check                     release run (1bb6811)          trial B
 ========================= ============================== ==============================
 setup at ss, func         -1.804 ns, 200 endpoints,      -1.315 ns, 86 endpoints,
                           TNS -133.8 ns                  TNS -37.81 ns

@@ -403,7 +403,7 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 1,471 rule violations and 313 shorts in sign-off's routing check; 485 antenna nets
      - 100,043 after synthesis
      - not read
-   * - 8df36c0, not on main (trial A; 1bb6811 with the ECO's changed nets kept on their old guides)
+   * - trial A, commit not in this repository (1bb6811 with the ECO's changed nets kept on their old guides)
      - clean-clone ``make signoff`` resumed at the ECO from the release run's stages (same
        inputs by content), stopped after the GDS; sign-off of slack, electrical, clocks, routing
        and antenna only (``eco.rst``, Changed nets on their old guides)
@@ -415,7 +415,7 @@ unless the row says sign-off. Records of the runs that decided something are lin
        sign-off's routing check; 1,374 antenna nets
      - 100,043 after synthesis
      - not read
-   * - 6aac557, not on main (trial B; as trial A, with the kept nets' wires counted by the global route)
+   * - trial B, commit not in this repository (as trial A, with the kept nets' wires counted by the global route)
      - clean-clone ``make signoff`` resumed at the ECO from the release run's stages, to the end
        (``eco.rst``, Changed nets on their old guides)
      - -1.315 (sign-off)

@@ -37,8 +37,8 @@ guides left the detailed router at 16,720 violations after iteration 6 (`runs/ec
 Where sign-off parts from the ECO's timer). Screens that lowered the cell density there took the
 overflow elsewhere at global route (3,181 and 3,885 units against 728; `runs/routability.rst`,
 section Screens moved to the degamma tables' east end). Two trials that routed the ECO's changed nets on the
-routing stage's own guides (trial A, commit 8df36c0, and trial B, commit 6aac557: the scripts of
-1bb6811 with the ECO's routing step changed, on a local branch; each a clean-clone `make signoff`
+routing stage's own guides (trials A and B: the scripts of
+1bb6811 with the ECO's routing step changed as `runs/eco.rst` gives in full, committed on a branch that this repository does not hold; each a clean-clone `make signoff`
 resumed at the ECO from the release run's stages) took most of those detours away (setup -1.044 ns and -1.315 ns, slew
 over on 231 and 329 pins at ss, clock pin slew passing) but left more router violations (2,102 and
 1,641 after iteration 9, against 1,350), so the flow does not keep them (`runs/eco.rst`, section
@@ -55,7 +55,7 @@ The picture is drawn by `scripts/layout_picture.py` (as `make routed-picture` ru
 Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO),
 `runs/routed_fourth.png` and `runs/routed.png` (commit abd529c). The trials not kept are drawn in
 `runs/routed_antenna_trial.png` (antenna repair on the guides) and `runs/routed_eco_guides_trial_a.png`
-and `runs/routed_eco_guides_trial.png` (trials A, 8df36c0, and B, 6aac557, of the ECO's routing on old
+and `runs/routed_eco_guides_trial.png` (trials A and B of the ECO's routing on old
 guides).
 
 ## Changes since release 1.0
@@ -95,19 +95,19 @@ RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answ
 | Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (1bb6811) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
 | Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation of the placed netlist passes (release run); the mended RTL's placement gives 8 x 1,660 or 1,661 flops, 0.06%, and `make check-scan` now shifts the hand-off netlist, which the mended RTL does not have yet | `make check-scan`, release run (1bb6811); run of 1dfd2e3 | chain balance met; shift simulation of a hand-off netlist not run |
-| Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing; -1.044 ns (trial A, 8df36c0) and -1.315 ns (trial B, 6aac557) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
-| Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer; -0.096 ns (trial A, 8df36c0) and -0.514 ns (trial B, 6aac557) at ss, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
+| Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing; -1.044 ns (trial A) and -1.315 ns (trial B) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
+| Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer; -0.096 ns (trial A) and -0.514 ns (trial B) at ss, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
 | Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (1bb6811) | met |
 | Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.520 ns, clk_cfg 4.596 ns, clk_rx 3.240 ns, clk_tx 3.547 ns | `make check-clocks`, release run (1bb6811) | missed on clk_core, clk_cfg and clk_tx |
 | Clock skew | 0.6 ns per domain | clk_core 1.572 ns at ss and 0.560 ns at ff; clk_rx 0.595 ns, clk_tx 0.542 ns, clk_cfg 0.187 ns at ss (every clock net read from the views' SPEF) | same | missed on clk_core at ss |
-| Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins; passes in trials A (8df36c0) and B (6aac557) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `clocks`, release run (1bb6811) | missed by 10.9 ps |
+| Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins; passes in trials A and B of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `clocks`, release run (1bb6811) | missed by 10.9 ps |
 | Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.520 ns at ss (2 of 15), shift 1.599 ns (1 of 12,266); clk_tx passes | sign-off `clocks`, release run (1bb6811) | missed on two items |
-| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open; trials A (8df36c0) and B (6aac557) of the ECO's routing on old guides left 2,102 and 1,641 router violations, and trial B 1,563 rule violations and 373 shorts at sign-off (`runs/eco.rst`) | `make grt`, sign-off `routing`, release run (1bb6811) | missed |
+| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open; trials A and B of the ECO's routing on old guides left 2,102 and 1,641 router violations, and trial B 1,563 rule violations and 373 shorts at sign-off (`runs/eco.rst`) | `make grt`, sign-off `routing`, release run (1bb6811) | missed |
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (1bb6811) | met, estimate |
 | LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (1bb6811) | missed |
 | DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (1bb6811) | open |
 | Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; four ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`); repair on the global-route guides, routed through the ECO in a trial (the scripts of 1bb6811 with that repair added, on the release run's placement) left 485 nets at sign-off but setup at -3.344 ns and 1,471 rule violations, so the flow does not keep it (`runs/closure.rst`, Antennas on the guides, routed through the ECO) | sign-off `antenna`, release run (1bb6811) | missed |
-| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss; 231 slew pins at ss in trial A (8df36c0) and 329 in trial B (6aac557) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `electrical`, release run (1bb6811) | missed |
+| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss; 231 slew pins at ss in trial A and 329 in trial B of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `electrical`, release run (1bb6811) | missed |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (1bb6811) | met |
 | Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (1bb6811) | met |
 | Crossings, structure | every crossing listed and clean | both pass | sign-off `crossings`, `structure`, release run (1bb6811) | met |
