@@ -107,3 +107,11 @@ best of the four on both overflow and the routed estimate, though still above re
 units; whether it routes has not been run. What remains lies under the degamma tables at the band's
 south edge, at the band's top under the column gap between the two middle demura banks, and between
 x = 2,000 and 2,200 um in the screened middle of the band's east half.
+
+Pictures and excerpts
+---------------------
+
+``runs/placed_mended.png`` draws the run's placement and ``runs/placed_mended_p2.png`` that of probe
+P2, each from its ``3_place.odb`` written out as DEF and drawn by ``scripts/layout_picture.py``; the
+run wrote no routed database. ``runs/mended_grt_excerpt.txt`` holds both global routes' final
+congestion reports and routed estimates.

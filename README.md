@@ -15,7 +15,9 @@ the mended RTL overflowed at global route by 2,169 units (release 1.0: 728), was
 router violations after detailed-routing iteration 8 and was stopped (`runs/mended.rst`). Of four
 placement probes that followed, placing without the screen west of the degamma tables gave the
 least overflow (1,204 units) and the best routed estimate (-2.740 ns against -4.741 ns), and the
-flow now places that way (commit a493787); no full run of it has been made. The layout, sign-off
+flow now places that way (commit a493787); no full run of it has been made. The run's and P2's
+placements are drawn in `runs/placed_mended.png` and `runs/placed_mended_p2.png`, and their global
+routes excerpted in `runs/mended_grt_excerpt.txt`. The layout, sign-off
 and layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
 
 Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
