@@ -6,8 +6,9 @@ to the chip's top level as one flat hard block, ``baselard_pcp``, in sky130, wit
 about 105,000 standard cells after synthesis and every pin on its south edge. The block is not
 signed off. The views and layout figures here are release 1.0's (commit 1bb6811). The RTL has since
 changed inside the block, with the same ports, to mend three faults (the README's section Changes
-since release 1.0), and that RTL has no layout yet: expect a taller outline (2,953.66 x 1,729.92 um
-at its floorplan) and new timing models from it. The section Known limits lists what is open. The ports and registers are specified in the interface page (Baselard-PCP interface),
+since release 1.0), and that RTL has no finished layout yet: its outline is taller (2,953.66 x
+1,729.92 um at its floorplan), and new timing models will come from it (run record Layout of the
+mended RTL, section Run of 0c1dc08). The section Known limits lists what is open. The ports and registers are specified in the interface page (Baselard-PCP interface),
 and the design in the specification.
 
 Views
@@ -478,8 +479,8 @@ divider is bypassed.
    * - Figure
      - Value and run
    * - Chain lengths
-     - 1,660 or 1,661 flops, a spread of 0.06% (run of commit 1dfd2e3, placement; release 1.0's
-       netlist: 1,533 or 1,534)
+     - 1,660 or 1,661 flops, a spread of 0.06% (placements of the runs of commits 1dfd2e3 and
+       0c1dc08; release 1.0's netlist: 1,533 or 1,534)
    * - Lockup latches
      - 3 (same run)
    * - Shift simulation through every chain

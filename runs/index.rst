@@ -471,6 +471,15 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 104,727 after synthesis
      - 0.953 cells after scan
+   * - 0c1dc08 (mended RTL, placement P2)
+     - clean-clone ``make gds views``: routing and its repair stage, timing ECO begun (``mended.rst``, Run of 0c1dc08)
+     - -2.784 (sign-off's parasitics of 6_2_route, before the ECO); -3.458 routed estimate at global route
+     - not read
+     - -0.228 (same)
+     - 883
+     - 5,118 router violations after iteration 10; 4,391 after the repair stage
+     - 104,686 after synthesis
+     - 0.953 cells after scan (outline 5.110)
 
 Records
 -------
@@ -489,4 +498,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
-* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3) and the placement probes that followed it.
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, and the run of commit 0c1dc08 with placement P2.

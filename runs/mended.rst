@@ -12,7 +12,8 @@ mending a fault that a bench test now shows (test=incomplete, test=receiver, tes
 - the flops that drive the nine banks' selects clear synchronously, at a clk_core edge.
 
 Commit 5ce3050 added assertions on those selects, which synthesis drops. This record holds the first
-run of the mended RTL and the placement probes that followed it.
+run of the mended RTL, the placement probes that followed it, and the run of commit 0c1dc08, which
+places as probe P2 did.
 
 Run of 1dfd2e3
 --------------
@@ -115,3 +116,42 @@ Pictures and excerpts
 P2, each from its ``3_place.odb`` written out as DEF and drawn by ``scripts/layout_picture.py``; the
 run wrote no routed database. ``runs/mended_grt_excerpt.txt`` holds both global routes' final
 congestion reports and routed estimates.
+
+Run of 0c1dc08
+--------------
+
+``make gds views`` on a clean clone of commit 0c1dc08 (the mended RTL with the assertions of
+5ce3050, placed without the west screen as probe P2), with an empty ``build/`` and the locked limits
+beside the clone, from 19:06 UTC on 2026-12-27, 7 threads a stage and 14 for detailed routing. No
+stage was run or stamped by hand. Stage figures, from the flow's logs:
+
+- synthesis (98 s): 104,686 cells, 952,540 um2 of standard cells after scan. The RTL of 5ce3050
+  names the selects' next values for its assertions, and synthesis gave 41 cells fewer than on
+  1dfd2e3; the netlists are not the same, so this run does not repeat probe P2 exactly.
+- floorplan: the same outline, 2,953.66 x 1,729.92 um.
+- placement (1,221 s): uniform density 0.560; worst setup +0.004 ns and hold +0.048 ns after
+  repair; core reset tree of 461 buffers to 2,744 pins; eight chains of 1,660 or 1,661 flops, 3
+  lockup latches.
+- clock trees (1,343 s): setup -0.054 ns and hold -0.414 ns after the tree stage's repair; shift
+  hold +0.100 ns after its repair.
+- global route (385 s): 883 overflow units (met1 160, met2 171, met3 411, met4 141; probe P2
+  1,204, release 1.0 728), 59.74% of the resources, 9.53 m of wire; routed estimate -3.458 ns
+  setup, -0.222 ns hold and 3,627 slew violations. In 200 um bins of the congestion report the
+  largest counts are at (1400, 800) um, the band's top under the column gap between the two middle
+  demura banks (156 units), then (1000, 0), (2000, 600) and (800, 0) (80, 53 and 46).
+- detailed routing (9,863 s on 14 threads): 173,958 violations after iteration 0, then 130,014,
+  123,412, 59,450, 34,432, 24,405, 19,470, 16,150, 12,769, 9,948 and 5,118 after iteration 10
+  (release 1.0: 152,720 and 1,076; the run of 1dfd2e3: 181,336 and 29,940 after iteration 8).
+  Of the 5,118, 3,422 are shorts and 1,690 metal spacing, 4,019 on met1 and 1,019 on met2; by 200
+  um squares 1,052 at (800, 0) um, 657 at (1000, 0), 613 at (1200, 0) and 511 at (1000, 200), under
+  the degamma tables, then 473 at (2200, 400) among the regamma tables and 311 at (1600, 400).
+  1,495 nets broke the antenna rule.
+- routing repair (1,220 s): 5,105 violations after its first iteration and 4,391 after its fifth
+  (release 1.0: 847); 1,496 antenna nets. ``runs/routed_mended.png`` draws this stage's
+  ``6_2_route`` (``scripts/layout_picture.py``, as ``make routed-picture`` runs it, on
+  ``6_2_route.def``).
+- timing ECO, on sign-off's parasitics of ``6_2_route``: func at tt before repair +2.809 ns of setup
+  and -0.218 ns of hold; the clock step upsized 61 drivers, added 22 split buffers and 10 repeaters;
+  func at ss before repair -2.784 ns of setup and -0.228 ns of hold with 4,710 slew and 160
+  capacitance misses, -2.246 ns after design repair (348 and 16 left), -2.252 ns after 544 buffers
+  on 418 long wires.

@@ -6,19 +6,20 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**, and the RTL at this commit has **no layout yet**. Since release
-1.0, commit 1dfd2e3 mends three faults that the bench now shows (a whole frame lost after an
-incomplete one or a mid-frame stop of clk_rx, the first frame after a reset of the receiver dropped,
-and the memory banks' selects cleared by rst_n between clock edges), and commit 5ce3050 asserts
-that the selects change only at a clock edge (section Changes since release 1.0). The first run of
-the mended RTL overflowed at global route by 2,169 units (release 1.0: 728), was left at 29,940
-router violations after detailed-routing iteration 8 and was stopped (`runs/mended.rst`). Of four
-placement probes that followed, placing without the screen west of the degamma tables gave the
-least overflow (1,204 units) and the best routed estimate (-2.740 ns against -4.741 ns), and the
-flow now places that way (commit a493787); no full run of it has been made. The run's and P2's
-placements are drawn in `runs/placed_mended.png` and `runs/placed_mended_p2.png`, and their global
-routes excerpted in `runs/mended_grt_excerpt.txt`. The layout, sign-off
-and layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
+The block is **not signed off**, and the RTL at this commit has **no signed-off layout yet**. Since
+release 1.0, commit 1dfd2e3 mends three faults that the bench now shows (a whole frame lost after an
+incomplete frame or a mid-frame stop of clk_rx, the first frame after a reset of the receiver
+dropped, and the memory banks' selects cleared by rst_n between clock edges), and commit 5ce3050
+asserts that the selects change only at a clock edge (section Changes since release 1.0). The first
+run of the mended RTL (commit 1dfd2e3) overflowed at global route by 2,169 units and was stopped in
+detailed routing; the flow now places without the screen west of the degamma tables (probe P2,
+commit a493787). A clean-clone `make gds views` of commit 0c1dc08, which places that way, gave 883
+overflow units at global route (release 1.0: 728), 5,118 router violations after the routing
+stage's ten iterations and 4,391 after the repair stage's five (release 1.0: 1,076 and 847), with
+1,496 antenna nets; most violations are met1 shorts below the degamma tables (`runs/mended.rst`,
+section Run of 0c1dc08). Its timing ECO, GDS, views and sign-off had not ended when this commit was
+made. Its repair-stage layout is drawn in `runs/routed_mended.png`. The layout, sign-off and
+layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
 
 Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
 on a clean clone of that commit, with an empty `build/`, ran every stage from synthesis to the
@@ -55,7 +56,8 @@ The picture is drawn by `scripts/layout_picture.py` (as `make routed-picture` ru
 `7_eco.def` of the release run of 1bb6811.
 
 Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO),
-`runs/routed_fourth.png` and `runs/routed.png` (commit abd529c). The trials not kept are drawn in
+`runs/routed_fourth.png` and `runs/routed.png` (commit abd529c). The placements of the run of
+1dfd2e3 and of probe P2 are drawn in `runs/placed_mended.png` and `runs/placed_mended_p2.png`. The trials not kept are drawn in
 `runs/routed_antenna_trial.png` (antenna repair on the guides) and `runs/routed_eco_guides_trial_a.png`
 and `runs/routed_eco_guides_trial.png` (trials A and B of the ECO's routing on old
 guides).
@@ -93,7 +95,7 @@ RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answ
 | Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (1bb6811) | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20, in the release run and on the mended RTL and bench | sign-off `mutants`, release run (1bb6811); `make bench` of 093bdf7 | met |
 | Coverage | 90% of lines and branches | 99.0% of lines (1,019 of 1,029), 98.6% of branches (437 of 443) on the mended RTL and bench; passes in the release run | sign-off `coverage`, `make bench` of 093bdf7 | met |
-| Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells; 104,727 for the mended RTL (run of 1dfd2e3, `runs/mended.rst`) | synthesis of 7409042 and of 1dfd2e3 | below the size check; 2.7 times the plan, open |
+| Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells; 104,727 for the mended RTL of 1dfd2e3 and 104,686 for that of 0c1dc08 (`runs/mended.rst`) | synthesis of 7409042, 1dfd2e3 and 0c1dc08 | below the size check; 2.7 times the plan, open |
 | Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (1bb6811) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
 | Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation of the placed netlist passes (release run); the mended RTL's placement gives 8 x 1,660 or 1,661 flops, 0.06%, and `make check-scan` now shifts the hand-off netlist, which the mended RTL does not have yet | `make check-scan`, release run (1bb6811); run of 1dfd2e3 | chain balance met; shift simulation of a hand-off netlist not run |
@@ -104,7 +106,7 @@ RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answ
 | Clock skew | 0.6 ns per domain | clk_core 1.572 ns at ss and 0.560 ns at ff; clk_rx 0.595 ns, clk_tx 0.542 ns, clk_cfg 0.187 ns at ss (every clock net read from the views' SPEF) | same | missed on clk_core at ss |
 | Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins; passes in trials A and B of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `clocks`, release run (1bb6811) | missed by 10.9 ps |
 | Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.520 ns at ss (2 of 15), shift 1.599 ns (1 of 12,266); clk_tx passes | sign-off `clocks`, release run (1bb6811) | missed on two items |
-| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing; 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open; trials A and B of the ECO's routing on old guides left 2,102 and 1,641 router violations, and trial B 1,563 rule violations and 373 shorts at sign-off (`runs/eco.rst`) | `make grt`, sign-off `routing`, release run (1bb6811) | missed |
+| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing (883 in the run of 0c1dc08, whose routing and repair stages left 5,118 and 4,391 router violations, `runs/mended.rst`); 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open; trials A and B of the ECO's routing on old guides left 2,102 and 1,641 router violations, and trial B 1,563 rule violations and 373 shorts at sign-off (`runs/eco.rst`) | `make grt`, sign-off `routing`, release run (1bb6811) | missed |
 | Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (1bb6811) | met, estimate |
 | LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (1bb6811) | missed |
 | DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (1bb6811) | open |
@@ -116,7 +118,7 @@ RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answ
 | Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, release run (1bb6811) | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 2dbac72) | met |
 | Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.338 ns at cfg_awvalid (limit 0.727), hold +0.200 ns at rx_pixel0[22] (limit 0.404), clk_core latency -0.249 ns (limit 0.364), at ss | `make check-model`, release run (1bb6811) | met |
-| Deliberate faults | each caught by a check | 6 of 6 in the release run; the seventh, `bank_select_async_clear`, fails the bench in a copy (bench run by hand, not yet by sign-off's `faults`) | sign-off `faults`, release run (1bb6811) | met for the six; the seventh not yet judged by sign-off |
+| Deliberate faults | each caught by a check | 6 of 6 in the release run; the seventh, `bank_select_async_clear`, caught by sign-off's `faults` in a partial run on 0c1dc08 without a build (the assertion in pcp_stress_accum fails test=resets, seed 3); in that run `reset_sync_one_stage` and `liberty_arc_removed` could not run, as they need built files | sign-off `faults`, release run (1bb6811); `signoff run --only faults` of 0c1dc08 | met for the six in the release run; the seventh caught, not yet in a full run |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
@@ -154,5 +156,5 @@ command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed
 - `doc/design_review.rst`: the review findings and the test or run that covers each
 - `doc/integration.rst`: notes for the chip's top level
 - `doc/release_1.0.rst`: what release 1.0 holds, its figures and its open items
-- `runs/index.rst`: the table of runs and their records; `runs/mended.rst`: the first run of the mended RTL and the placements that followed
+- `runs/index.rst`: the table of runs and their records; `runs/mended.rst`: the runs of the mended RTL and the placements between them
 - `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`) from the release run's `7_eco`
