@@ -485,8 +485,9 @@ divider is bypassed.
      - 3 (same run)
    * - Shift simulation through every chain
      - ``make check-scan`` shifts the hand-off netlist, which the views stage writes from ``7_eco``.
-       It has not yet run on a hand-off netlist of the current RTL, which has no layout yet. On the
-       placed and clock-tree netlists of the run of commit 1dfd2e3 every chain shifts.
+       On that netlist of the run of commit 0c1dc08 (run record Layout of the mended RTL, section
+       Run of 0c1dc08), every chain shifts; that layout is not signed off, and its views are not
+       the ones committed under ``views/``.
 
 The stitch (``flow/scripts/stitch.tcl``) orders the flops by clock domain from west to east and cuts
 the sequence into eight balanced chains. Wherever a chain passes into another domain a lockup latch

@@ -472,12 +472,12 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 104,727 after synthesis
      - 0.953 cells after scan
    * - 0c1dc08 (mended RTL, placement P2)
-     - clean-clone ``make gds views``: routing and its repair stage, timing ECO begun (``mended.rst``, Run of 0c1dc08)
-     - -2.784 (sign-off's parasitics of 6_2_route, before the ECO); -3.458 routed estimate at global route
+     - clean-clone ``make gds views`` through the timing ECO, GDS and views; no sign-off (``mended.rst``, Run of 0c1dc08)
+     - +0.037 (ECO's own timer before its route); -2.784 on sign-off's parasitics of 6_2_route
      - not read
-     - -0.228 (same)
+     - +0.102 (ECO's own timer); -0.228 on 6_2_route
      - 883
-     - 5,118 router violations after iteration 10; 4,391 after the repair stage
+     - 5,118 router violations after iteration 10, 4,391 after the repair stage, 9,111 after the ECO's route
      - 104,686 after synthesis
      - 0.953 cells after scan (outline 5.110)
 

@@ -147,11 +147,31 @@ stage was run or stamped by hand. Stage figures, from the flow's logs:
   the degamma tables, then 473 at (2200, 400) among the regamma tables and 311 at (1600, 400).
   1,495 nets broke the antenna rule.
 - routing repair (1,220 s): 5,105 violations after its first iteration and 4,391 after its fifth
-  (release 1.0: 847); 1,496 antenna nets. ``runs/routed_mended.png`` draws this stage's
-  ``6_2_route`` (``scripts/layout_picture.py``, as ``make routed-picture`` runs it, on
-  ``6_2_route.def``).
+  (release 1.0: 847); 1,496 antenna nets.
 - timing ECO, on sign-off's parasitics of ``6_2_route``: func at tt before repair +2.809 ns of setup
   and -0.218 ns of hold; the clock step upsized 61 drivers, added 22 split buffers and 10 repeaters;
   func at ss before repair -2.784 ns of setup and -0.228 ns of hold with 4,710 slew and 160
   capacitance misses, -2.246 ns after design repair (348 and 16 left), -2.252 ns after 544 buffers
-  on 418 long wires.
+  on 418 long wires, +0.037 ns after setup repair and +0.102 ns of hold after hold repair; func at
+  ff hold -0.125 ns to +0.100 ns; shift hold at ss -0.059 ns to +0.260 ns and at ff -0.041 ns to
+  +0.101 ns. These are the ECO's own timer's figures before its route. 2,319 cells were new, resized
+  or moved and 5,143 nets were routed again. The detailed router's counts after each iteration:
+  90,023, 32,757, 29,308, 19,991, 16,009, 14,069, 12,204, 11,042, 10,167 and 9,111 after iteration
+  9, where it stops (5,849 s; release 1.0: 59,567 and 1,350). Of the 9,111, 6,793 are shorts and
+  2,303 metal spacing, 5,463 on met1, 2,844 on met2, 589 on met3 and 202 on met4; 1,785 lie in the
+  200 um square at (1000, 0) um, 1,679 at (1200, 0), 1,330 at (800, 0), 999 at (1000, 200) and 944
+  at (800, 200), all below the degamma tables, then 501 at (2200, 400). 1,398 nets break the
+  antenna rule, more than the residue of 100 that the step repairs, so no diode went in. The stage
+  took 6,878 s. ``runs/routed_mended.png`` draws its ``7_eco`` (``scripts/layout_picture.py``, as
+  ``make routed-picture`` runs it).
+- GDS (16 s) and views (427 s). ``make check-scan`` in the same clone then shifted every chain of
+  the views stage's hand-off netlist, ``baselard_pcp.v`` from ``7_eco``, and passed: eight chains of
+  1,660 or 1,661 flops, with 346 scan-data pins fed through 111 buffers and 260 delay cells.
+  Sign-off was not run on this layout, and its views are not committed.
+
+The detailed router did not converge on this placement: the routing stage left 4.8 times release
+1.0's violations, and the ECO's route, which starts from them, 6.7 times. The violations gather
+where the global route's overflow did in the run of 1dfd2e3, under the degamma tables at the band's
+south edge, although this placement's congestion report put only 153 of the 596 overflow units that
+it lists by edge in the squares from (800, 0) to (1200, 0): the router's met1 and met2 near the tables' pins are fuller than the
+global route's edge counts show.

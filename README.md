@@ -15,10 +15,13 @@ run of the mended RTL (commit 1dfd2e3) overflowed at global route by 2,169 units
 detailed routing; the flow now places without the screen west of the degamma tables (probe P2,
 commit a493787). A clean-clone `make gds views` of commit 0c1dc08, which places that way, gave 883
 overflow units at global route (release 1.0: 728), 5,118 router violations after the routing
-stage's ten iterations and 4,391 after the repair stage's five (release 1.0: 1,076 and 847), with
-1,496 antenna nets; most violations are met1 shorts below the degamma tables (`runs/mended.rst`,
-section Run of 0c1dc08). Its timing ECO, GDS, views and sign-off had not ended when this commit was
-made. Its repair-stage layout is drawn in `runs/routed_mended.png`. The layout, sign-off and
+stage's ten iterations and 4,391 after the repair stage's five (release 1.0: 1,076 and 847). Its
+timing ECO's own timer read +0.037 ns of setup and +0.102 ns of hold at ss before its route, whose
+detailed router stopped after iteration 9 with 9,111 violations (release 1.0: 1,350), most of them
+met1 and met2 shorts below the degamma tables, and 1,398 nets break the antenna rule
+(`runs/mended.rst`, section Run of 0c1dc08). That layout, `7_eco`, is drawn in
+`runs/routed_mended.png`; its GDS and views were built, and **sign-off has not been run on it**.
+The layout, sign-off and
 layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
 
 Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
@@ -72,7 +75,7 @@ passes on this commit's (`make bench` of this commit: lock, design and bench pas
 | The whole frame after an incomplete frame, or after a mid-frame stop of clk_rx with the lock held, is lost: the frame gap restarted at the abandonment and the input FIFO filled while line 0 was fetched | gaps count from the last pair read; input FIFO of 32 pairs (1dfd2e3) | `test=incomplete` (16 misses on 3d070b3) |
 | The first frame after a reset of the receiver (rst_n, lock loss, standby) is dropped as BLANKING | the receiver's blanking count leaves reset full; a hold starts no gap (1dfd2e3) | `test=receiver` (20 misses on 3d070b3) |
 | rst_n between clk_core edges changes a bank's select at a time unrelated to its clock, which can leave the addressed word undefined | the selects' flops clear at a clk_core edge (1dfd2e3); assertions `a_select_at_edge` in the demura fetch and the stress accumulator (5ce3050) | `test=banks`, and the deliberate fault `bank_select_async_clear`, on which test=resets, test=host and test=banks fail |
-| The scan shift simulation judged the placed netlist, not the one handed off | `make check-scan` shifts the hand-off netlist that the views stage writes from `7_eco`, within `make signoff` (3c816d5) | passes on the 3_place and 4_cts netlists of the run of 1dfd2e3 and fails with one link broken; not yet run on a hand-off netlist, since the mended RTL has no layout |
+| The scan shift simulation judged the placed netlist, not the one handed off | `make check-scan` shifts the hand-off netlist that the views stage writes from `7_eco`, within `make signoff` (3c816d5) | passes on the hand-off netlist of the run of 0c1dc08 (its `7_eco`: 8 chains of 1,660 or 1,661 flops); fails with one link broken |
 
 The interface page, the specification and the integration notes state the behaviour at the ports
 that these changes give (commit 264380c).
@@ -98,7 +101,7 @@ RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answ
 | Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells; 104,727 for the mended RTL of 1dfd2e3 and 104,686 for that of 0c1dc08 (`runs/mended.rst`) | synthesis of 7409042, 1dfd2e3 and 0c1dc08 | below the size check; 2.7 times the plan, open |
 | Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (1bb6811) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
-| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation of the placed netlist passes (release run); the mended RTL's placement gives 8 x 1,660 or 1,661 flops, 0.06%, and `make check-scan` now shifts the hand-off netlist, which the mended RTL does not have yet | `make check-scan`, release run (1bb6811); run of 1dfd2e3 | chain balance met; shift simulation of a hand-off netlist not run |
+| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation of the placed netlist passes (release run); the mended RTL gives 8 x 1,660 or 1,661 flops, 0.06%, and `make check-scan` shifts every chain of the hand-off netlist of the run of 0c1dc08 (written by its views stage from `7_eco`), which passes | `make check-scan`, release run (1bb6811); run of 0c1dc08 | met in simulation; that layout is not signed off |
 | Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing; -1.044 ns (trial A) and -1.315 ns (trial B) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
 | Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer; -0.096 ns (trial A) and -0.514 ns (trial B) at ss, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
 | Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (1bb6811) | met |
