@@ -163,7 +163,7 @@ stage was run or stamped by hand. Stage figures, from the flow's logs:
   at (800, 200), all below the degamma tables, then 501 at (2200, 400). 1,398 nets break the
   antenna rule, more than the residue of 100 that the step repairs, so no diode went in. The stage
   took 6,878 s. ``runs/routed_mended.png`` draws its ``7_eco`` (``scripts/layout_picture.py``, as
-  ``make routed-picture`` runs it).
+  ``make routed-picture`` runs it), and ``runs/mended_0c1dc08_excerpt.txt`` holds the stage lines of its logs.
 - GDS (16 s) and views (427 s). ``make check-scan`` in the same clone then shifted every chain of
   the views stage's hand-off netlist, ``baselard_pcp.v`` from ``7_eco``, and passed: eight chains of
   1,660 or 1,661 flops, with 346 scan-data pins fed through 111 buffers and 260 delay cells.
