@@ -375,10 +375,11 @@ reset interrupts is made whole or not made and no word is left undefined. In tes
 synchronizer's output is replaced by rst_n.
 
 After a reset of the receive side, by rst_n, a lock loss or standby, the receiver takes the first
-frame whose rx_vs comes at least three clk_rx cycles after rx_hold falls, whatever the time since
-the reset. With rx_lock high, rx_hold falls at the ninth clk_core edge after rst_n rises, the
-seventh after rx_lock rises and the eighth after stby_req falls. Each of these counts can be one edge
-longer when an asynchronous input changes too close to a clock edge.
+frame whose rx_vs comes at least three clk_rx cycles after rx_hold falls, within the vertical
+blanking limit of the interface page, section Input video. With rx_lock high, rx_hold falls at the
+ninth clk_core edge after rst_n rises, the seventh after rx_lock rises and the eighth after stby_req
+falls. Each of these counts can be one edge longer when an asynchronous input changes too close to
+a clock edge.
 
 The receiver's lock, rx_lock, is asynchronous. It passes through a two-flop synchronizer
 (``pcp_sync_bit``) into clk_core and a three-sample filter, in which 000 gives lost, 111 gives

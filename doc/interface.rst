@@ -125,7 +125,9 @@ The block samples rx_pixel0, rx_pixel1, rx_de, rx_hs and rx_vs at every rising e
 * A frame starts with the first pair that has rx_de high after a cycle with rx_vs high. After a reset
   of the receive side (by rst_n, a lock loss or standby), the first frame taken is the first whose
   rx_vs comes at least three clk_rx cycles after rx_hold (STATUS[4]) falls, whatever the time since
-  the reset. The sections Resets and Standby give when rx_hold falls.
+  the reset. The vertical blanking rule still counts from the last pair before the reset, and the
+  receiver does not check it there: a frame that comes sooner can be lost with OVERFLOW. The
+  sections Resets and Standby give when rx_hold falls.
 * A line starts with the first pair that has rx_de high after rx_de was low. rx_de must stay high for
   the whole line. rx_hs must be high for at least one cycle between two lines of a frame.
 * The horizontal blanking, the number of clk_rx cycles with rx_de low before a line's first pair, must

@@ -153,8 +153,8 @@ Frame handling
 The receiver side tags each pair it writes into the input FIFO as the first pair of a frame, the last
 pair of a line, or a pair that follows too short a blanking (interface page, section Input video).
 Its blanking count leaves reset full, so the first frame after a reset of the receive side (rst_n,
-lock loss or standby) is judged by its rx_vs alone. That frame is taken when its rx_vs comes after the
-receiver leaves reset, whatever the time since the reset. The core reads the FIFO in one of three
+lock loss or standby) is judged by its rx_vs alone and taken as the interface page, section Input
+video, says, with the vertical blanking limit stated there. The core reads the FIFO in one of three
 states.
 
 * In FRAME it reads a pair when the FIFO holds one, the output FIFO has a free entry counting the
@@ -166,13 +166,15 @@ states.
 * WAIT then reads that first pair only when the frame gap has passed, the pipeline is empty, the peak
   limiter has finished its update, any output FIFO flush is done, and the demura unit has line 0. The
   frame gap is 64 cycles from the read of the last pair of a frame that completes. An abandoned frame,
-  a hold (lock loss or standby) and a reset start no gap.
+  a hold (lock loss or standby) and a reset start no gap; a reset clears a running gap, a hold does
+  not.
 
 The line and frame gaps are enforced by the core itself, whatever the FIFO holds, and count from the
 last pair read. They give the demura unit time to fetch the first two grid columns of a line (at most
 16 cycles) and the peak limiter time for its division (9 quotient bits) before the next frame. Only a
-frame that completes needs the division, so no gap follows an abandoned frame, a hold or a reset, and
-the frame after them is not kept waiting while the input FIFO fills. If an output stall has used up the
+frame that completes needs the division, so an abandoned frame, a hold or a reset starts no gap. A
+frame that the receiver takes after a hold, while the gap of a frame that completed before the hold
+still runs, waits for that gap and can overflow the input FIFO. If an output stall has used up the
 input's blanking, the input FIFO overflows during the gap and that frame is abandoned, so a frame
 never runs with stale gains. The minimum blanking at the input (16 clk_rx cycles per line, 64 per
 frame) covers the gaps at the highest clk_rx rate with room to spare in the 32-entry FIFO.
