@@ -175,3 +175,18 @@ where the global route's overflow did in the run of 1dfd2e3, under the degamma t
 south edge, although this placement's congestion report put only 153 of the 596 overflow units that
 it lists by edge in the squares from (800, 0) to (1200, 0): the router's met1 and met2 near the tables' pins are fuller than the
 global route's edge counts show.
+
+Global route with more of met1 and met2 held back
+-------------------------------------------------
+
+The run of 0c1dc08's global route put only a quarter of its overflow in the squares where its
+detailed router later failed. One global route on that run's ``4_cts.odb`` (a copy of its build
+through the clock-tree stage, 7 threads) held back 45% of met1 and 35% of met2 instead of 25% and
+20%, with no other change, to ask whether the router's crowding there shows when the global router
+plans with less of those layers. It ended at 22,326 overflow units (met1 6,157, met2 4,760, met3
+9,219, met4 2,190), 71.97% of the resources, with a routed estimate of -4.211 ns setup. In 200 um
+bins its largest counts are 1,877 at (1000, 0) um, 1,482 at (800, 0), 1,112 at (1200, 0) and 1,101
+at (2200, 400): the squares where the ECO's detailed route left 1,785, 1,330, 1,679 and 501
+violations. The tighter reserve reproduces the detailed router's map, so it is a better judge of a
+placement at global route than the flow's; with it this placement's demand exceeds the four signal
+layers by far. It was not routed in detail and the flow keeps its reserve.

@@ -117,6 +117,12 @@ from = ["u_output_fifo.*"]
 to = ["scan_out[7]"]
 reason = "the last chain ends on a clk_tx flop of the output FIFO's read side that the stitch picks by place (the write pointer's synchronizer at commit abd529c, the read pointer's bit 0 once the screens changed), since the stitch keeps first stages off chain ends; scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
 
+[[crossing]]
+scheme = "other"
+from = ["u_input_fifo.storage"]
+to = ["scan_out[0]"]
+reason = "the first chain ends on a clk_rx word of the input FIFO that the stitch picks by place (storage[29][59] on the placement of commit 0c1dc08, where the FIFO holds 32 pairs); scan_out, which the functional mode budgets on clk_core, is ignored by the chip outside test"
+
 # FIFO pointers and handshakes
 [[crossing]]
 scheme = "synchroniser"
