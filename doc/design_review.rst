@@ -175,9 +175,9 @@ Second review
      - Scan capture is timed in no mode, though one test clock drives all the domains.
      - The shift-mode constraints leave scan_en free and apply no functional false path, so capture
        paths across the domains are timed and repaired for hold.
-     - Shift-mode timing in sign-off's slack check. In the release run of 1bb6811 it judged the
-       routed layout in shift mode: hold missed on scan-data pins in u_white, as in func (README,
-       Hold row).
+     - Shift-mode timing in sign-off's slack check. In ``make signoff`` of 174109c it judged the
+       routed layout of the run of 0c1dc08 in shift mode: hold missed on scan-data pins of the
+       degamma knot registers, as in func (README, Hold row).
 
 Floorplan review
 ----------------

@@ -4,12 +4,13 @@ Integrating Baselard-PCP
 Baselard-PCP is the panel compensation pipeline of the RGBW OLED timing controller. It is delivered
 to the chip's top level as one flat hard block, ``baselard_pcp``, in sky130, with nine SRAM macros,
 about 105,000 standard cells after synthesis and every pin on its south edge. The block is not
-signed off. The views and layout figures here are release 1.0's (commit 1bb6811). The RTL has since
-changed inside the block, with the same ports, to mend three faults (the README's section Changes
-since release 1.0), and that RTL has no finished layout yet: its outline is taller (2,953.66 x
-1,729.92 um at its floorplan), and new timing models will come from it (run record Layout of the
-mended RTL, section Run of 0c1dc08). The section Known limits lists what is open. The ports and registers are specified in the interface page (Baselard-PCP interface),
-and the design in the specification.
+signed off. The views and layout figures here are those of the layout of the current RTL, the run
+of commit 0c1dc08, signed off by ``make signoff`` of commit 174109c (run record Layout of the
+mended RTL, sections Run of 0c1dc08 and Sign-off of the run of 0c1dc08). Since release 1.0 the RTL
+has changed inside the block, with the same ports, to mend three faults (the README's section
+Changes since release 1.0), and the outline is taller: 2,953.66 x 1,729.92 um. The section Known
+limits lists what is open. The ports and registers are specified in the interface page
+(Baselard-PCP interface), and the design in the specification.
 
 Views
 -----
@@ -17,8 +18,8 @@ Views
 ``make views`` writes the hand-off views into ``build/flow/views`` from the timing ECO's database
 ``7_eco``, in one OpenROAD session per corner (``flow/scripts/views.tcl``), and ``make gds`` writes
 ``build/flow/7_eco.gds`` (``flow/scripts/gds.py``). The LEF, the Liberty models, the SDC files and
-the pin order of the release run (``make signoff`` on a clean checkout of commit 1bb6811, tagged v1.0, run record
-Timing ECO, section The release run of 1bb6811) are committed under ``views/``. Each file begins with a
+the pin order of the run of commit 0c1dc08 (``make gds views`` on a clean checkout of that commit)
+are committed under ``views/`` (commit 174109c). Each file begins with a
 line that names its generator. The table gives what the hand-off holds.
 
 .. list-table::
@@ -179,35 +180,35 @@ below.
      - Limit (ns)
      - State
    * - clk_core
-     - 5.520 / 1.999
-     - 1.572 / 0.560
+     - 6.595 / 2.286
+     - 2.344 / 0.766
      - 3.5
-     - 2.020 ns over at ss; skew over its 0.6 ns limit at ss
+     - 3.095 ns over at ss; skew over its 0.6 ns limit at ss and ff
    * - clk_cfg
-     - 4.596 / 1.607
-     - 0.187 / 0.067
+     - 4.588 / 1.603
+     - 0.586 / 0.191
      - 4.0 from clk_core's pin
-     - 0.596 ns over at ss
+     - 0.588 ns over at ss
    * - clk_rx
-     - 3.240 / 1.198
-     - 0.595 / 0.238
+     - 3.231 / 1.202
+     - 0.068 / 0.027
      - 3.5
      - met
    * - clk_tx
-     - 3.547 / 1.282
-     - 0.542 / 0.183
+     - 4.078 / 1.460
+     - 0.891 / 0.304
      - 3.5
-     - 0.047 ns over at ss
+     - 0.578 ns over at ss; skew over at ss
 
-These figures are from the project's clock check (``make check-clocks``) in the release run of
-commit 1bb6811, on its ``7_eco`` with the calibre extraction that the views carry (run record Timing
-ECO, section The release run of 1bb6811). Its views' SPEF names the bar as its hierarchy divider, so
+These figures are from the project's clock check (``make check-clocks``) in ``make signoff`` of
+commit 174109c, on the ``7_eco`` of the run of 0c1dc08 with the calibre extraction that the views
+carry. clk_core's latest sinks, 5.7 to 6.3 ns at ss, are the knot registers of the curve tables
+behind their table clock gates, where the router left its violations. The views' SPEF names the bar as its hierarchy divider, so
 that the clock nets that the tree builder named with a slash (the curve-table leaves, such as
 ``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) are read with their wires; the previous
 candidate's SPEF named the slash, lost those nets when read back (OpenSTA warning 1650), and gave
-clk_core 1.864 ns of skew at ss and 0.678 ns at ff on the same layout. The timing models moved only
-on scan_in[3] and scan_out[3], whose chain runs through the curve tables (0.7 ns later at ss). No
-figure has been recorded at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards
+clk_core 1.864 ns of skew at ss and 0.678 ns at ff on an earlier layout. The clock check records no
+figure at tt_025C_1v80. clk_rx and clk_tx are delayed at their roots towards
 clk_core's insertion, so that one test clock serves all four trees in scan shift. Each timing model
 carries its corner's clock latency at every clock pin, and ``make check-model`` compares it with the
 block.
@@ -221,8 +222,8 @@ clk_cfg rises at every second rising edge of clk_core, is low while the core is 
 rises at the third clk_core edge after rst_n rises (interface page, section Resets). The
 specification plans the pin to be fed from a leaf of the clk_cfg tree balanced with the AXI4-Lite
 port registers. On the
-views of the release run's ``7_eco`` the clk_cfg pin rises 3.455 ns after the rising edge at
-clk_core's pin at ss, 1.826 ns at tt and 1.175 ns at ff, without derate and with a 10 fF load
+views of the run of 0c1dc08 the clk_cfg pin rises 2.955 ns after the rising edge at clk_core's pin
+at ss, 1.571 ns at tt and 1.021 ns at ff, without derate and with a 10 fF load
 (``flow/scripts/views.tcl``'s log). In scan shift the
 divider is bypassed and the pin carries the test clock.
 
@@ -486,9 +487,8 @@ divider is bypassed.
      - 3 (same run)
    * - Shift simulation through every chain
      - ``make check-scan`` shifts the hand-off netlist, which the views stage writes from ``7_eco``.
-       On that netlist of the run of commit 0c1dc08 (run record Layout of the mended RTL, section
-       Run of 0c1dc08), every chain shifts; that layout is not signed off, and its views are not
-       the ones committed under ``views/``.
+       On that netlist of the run of commit 0c1dc08, every chain shifts (``make signoff`` of
+       commit 174109c).
 
 The stitch (``flow/scripts/stitch.tcl``) orders the flops by clock domain from west to east and cuts
 the sequence into eight balanced chains. Wherever a chain passes into another domain a lockup latch
@@ -504,8 +504,8 @@ Power
 -----
 
 The block has one supply, VDD, returned on VSS, both on the met5 pins. The figures below come from
-sign-off's ``power`` and ``ir`` checks on the release run's ``7_eco`` (run record Timing ECO, section
-The release run of 1bb6811). The power is that of the workload simulated
+sign-off's ``power`` and ``ir`` checks on the ``7_eco`` of the run of 0c1dc08 (``make signoff`` of
+commit 174109c). The power is that of the workload simulated
 on the final netlist with its parasitics, at ss_100C_1v60, with 8 mW charged to each SRAM macro. It
 rests on the SRAM's typical-only model and leaves out glitch power, so the figures are estimates.
 
@@ -518,42 +518,43 @@ rests on the SRAM's typical-only model and leaves out glitch power, so the figur
      - Static drop in the block (estimate)
      - Share of the 3% left to your grid, down to the met5 pins
    * - VDD
-     - 192 mW, about 120 mA at 1.60 V
-     - 0.08% (about 1.3 mV)
+     - 202.9 mW, about 127 mA at 1.60 V
+     - 0.079% (about 1.3 mV)
      - 2.92% (about 46.7 mV)
    * - VSS
      - returns the same current
-     - 0.08% (about 1.3 mV)
+     - 0.079% (about 1.3 mV)
      - 2.92% (about 46.7 mV)
 
 The static IR drop limit of 3% per rail covers the whole path from the chip's supply to the cells,
 and the drops of the two levels add, so your grid may drop at most 3% less the block's own drop on
-each rail. Sign-off fed VDD over its 64 met5 pin shapes and VSS over its 62, so the drop along
+each rail. Sign-off fed VDD over its 63 met5 pin shapes and VSS over its 66, so the drop along
 a strap, from the end where your grid joins it towards the middle of the block, is not in the
-block's 0.08%. With the straps joined only at their west and east ends, as planned, that drop comes
-out of your share, and no figure for it is recorded yet. The split of the power into internal,
-switching and leakage power is not recorded.
+block's 0.079%. With the straps joined only at their west and east ends, as planned, that drop comes
+out of your share, and no figure for it is recorded yet. Sign-off's power check splits the total
+into 92.6 mW internal, 37.3 mW switching and 0.9 mW leakage power of the cells, and 113.2 mW for the
+macros.
 
 Known limits
 ------------
 
-The block is not signed off. The figures here come from the release run's ``7_eco`` (``make
-signoff`` of commit 1bb6811; run record Timing ECO, section The release run of 1bb6811), whose sign-off
-verdict and open items are in the README and in the release note (Baselard-PCP release 1.0). These
-open items affect integration.
+The block is not signed off. The figures here come from the ``7_eco`` of the run of 0c1dc08
+(``make signoff`` of commit 174109c; run record Layout of the mended RTL, section Sign-off of the
+run of 0c1dc08), whose sign-off verdict and open items are in the README. These open items affect
+integration.
 
-* The timing ECO's detailed route stops after iteration 9 with 1,350 router violations; sign-off
-  counts 1,277 rule violations and 329 shorts, most below the degamma tables and at the aging-gain
-  SRAM. Sign-off's routing, DRC and LVS checks judge them.
-* Setup misses by 1.804 ns at ss inside the block, and hold by 0.743 ns at ss and 0.360 ns at ff on
-  scan-data pins in u_white. Recovery and removal are met at every corner in both modes. Slew
-  exceeds 1 ns on 1,075 pins at ss.
-* clk_core's insertion is 5.520 ns at ss against the 3.5 ns that the port budgets assume, and its
-  skew 1.864 ns; clk_cfg's insertion is 4.596 ns against 4.0 ns and clk_tx's 3.547 ns. Clock pin
-  slew reaches 160.9 ps at tt.
-* 1,316 nets break the antenna rule.
-* The views' SPEF does not read back the clock nets whose names hold a slash (section Clocks), so
-  the clock check and the model check time those leaves without their wires.
+* The timing ECO's detailed route stops after iteration 9 with 9,111 router violations; sign-off
+  counts 8,535 rule violations and 2,495 shorts between nets, most below the degamma tables, and
+  1,621 DRC errors and 267 LVS shorts at them, one of which joins VDD and VSS. Sign-off's routing,
+  DRC and LVS checks judge them. Release 1.0's layout, of the RTL before the mends, left 1,277 rule
+  violations and 329 shorts.
+* Setup misses by 4.171 ns at ss inside the block, and hold by 1.560 ns at ss and 0.573 ns at ff on
+  scan-data pins of the degamma knot registers. Recovery and removal are met at every corner in both
+  modes. Slew exceeds 1 ns on 1,659 pins at ss.
+* clk_core's insertion is 6.595 ns at ss against the 3.5 ns that the port budgets assume, and its
+  skew 2.344 ns; clk_cfg's insertion is 4.588 ns against 4.0 ns and clk_tx's 4.078 ns. Clock pin
+  slew reaches 181.0 ps at tt.
+* 1,398 nets break the antenna rule.
 * Sign-off DRC and LVS ran with the SRAMs as black boxes and without the density check, so your
   chip-level DRC and LVS are the first to include the SRAM layout.
 * The SRAMs have a typical Liberty only, used at every corner with a 10% derate on their timing.

@@ -35,7 +35,7 @@ committed after the tag.
 Sign-off ended **SIGNOFF OPEN**: 24 checks passed, among them the six deliberate faults, the
 rebuilt views and the locked limits; 7 were open on their pending rows (routing, antenna, drc, lvs,
 slack, clocks, electrical) and none failed. The project's floorplan, scan, reset and timing-model
-checks passed and its clock check failed at ss. The run's figures are in ``runs/signoff.csv`` and
+checks passed and its clock check failed at ss. The run's figures are in ``runs/signoff.csv`` at tag v1.0 and
 its verdict lines in ``runs/signoff_release_excerpt.txt``. The block is **not signed off**, so
 ``signoff run --release`` was not run.
 

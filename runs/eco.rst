@@ -459,7 +459,7 @@ net now read from the SPEF, clk_core's skew fell from the 1.864 ns at ss and 0.6
 the previous SPEF gave on the same layout.
 
 ``signoff run signoff/baselard_pcp.toml --record`` then ended **SIGNOFF FAIL** (excerpt in
-``runs/signoff_release_excerpt.txt``, figures in ``runs/signoff.csv``, both from this run):
+``runs/signoff_release_excerpt.txt``, figures in ``runs/signoff.csv`` as committed from this run):
 
 - Passed (23): lock (the locked limits beside the clone were compared), rebuilt (8 of 8), design,
   size, structure, placement, equiv, grid, bench, macros, crossings, coverage, gatesim, mutants,
@@ -507,7 +507,7 @@ stage repeated the previous release run: ``6_final.def``, the ECO's ``7_3_shift.
 
 ``signoff run signoff/baselard_pcp.toml --record`` then ended **SIGNOFF OPEN** (excerpt in
 ``runs/signoff_release_excerpt.txt``; ``--record`` wrote ``runs/signoff.csv`` equal, figure for
-figure, to the one committed from the release run of 4301d24):
+figure, to the one committed from the release run of 4301d24; it stands at tag v1.0):
 
 - Passed (24): lock (the locked limits beside the clone were compared), rebuilt (8 of 8), design,
   size, structure, placement, equiv, grid, bench, macros, crossings, coverage, gatesim, mutants,

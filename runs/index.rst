@@ -359,7 +359,7 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 728 at global routing
      - 1,277 rule violations and 329 shorts in sign-off's routing check
      - 100,043 after synthesis (sign-off counts 100,034)
-     - 1.10 cells (sign-off, ``runs/signoff.csv``)
+     - 1.10 cells (sign-off, ``runs/signoff.csv`` at tag v1.0)
    * - 1bb6811 (``make signoff`` in a clean clone, empty ``build/``, every stage under ``make``;
        tagged ``v1.0``)
      - release run: every stage repeated 4301d24's layout (``6_final.def``, ``7_3_shift.odb`` and
@@ -371,7 +371,7 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 728 at global routing
      - 1,277 rule violations and 329 shorts in sign-off's routing check
      - 100,043 after synthesis (sign-off counts 100,034)
-     - 1.10 cells (sign-off, ``runs/signoff.csv``)
+     - 1.10 cells (sign-off, ``runs/signoff.csv`` at tag v1.0)
    * - 1bb6811 with the degamma screen to x = 1,450 um at 60 and two more screens (scratch build)
      - probe 1: placement, tree and global route (``routability.rst``, Screens moved to the
        degamma tables' east end); stopped at global route
@@ -480,6 +480,15 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 5,118 router violations after iteration 10, 4,391 after the repair stage, 9,111 after the ECO's route
      - 104,686 after synthesis
      - 0.953 cells after scan (outline 5.110)
+   * - 174109c (stages of the run of 0c1dc08)
+     - ``make signoff``: SIGNOFF FAIL, crossings failed on the first chain's end (listed in fe5877c), seven checks open (``mended.rst``, Sign-off of the run of 0c1dc08)
+     - -4.171 at ss
+     - -323.8
+     - -1.560 at ss, -0.573 at ff
+     - 883
+     - 8,535 rule violations, 2,495 shorts; 1,621 DRC errors; 267 LVS shorts
+     - 104,677 (sign-off's count)
+     - 1.178 cells at sign-off (outline 5.110)
 
 Records
 -------
@@ -498,4 +507,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
-* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, and the run of commit 0c1dc08 with placement P2.
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back.

@@ -190,3 +190,86 @@ at (2200, 400): the squares where the ECO's detailed route left 1,785, 1,330, 1,
 violations. The tighter reserve reproduces the detailed router's map, so it is a better judge of a
 placement at global route than the flow's; with it this placement's demand exceeds the four signal
 layers by far. It was not routed in detail and the flow keeps its reserve.
+
+Sign-off of the run of 0c1dc08
+------------------------------
+
+Commit 174109c committed the views that the run's views stage wrote (``views/``: outline 2,953.66 x
+1,729.92 um, the three corners' Liberty models; constraints and pin table unchanged). ``make
+signoff`` of 174109c then ran in the run's clone, pulled to that commit, from 02:00 to 03:06 UTC on
+2026-12-28. Every stage's inputs were unchanged, so each stage kept its database, and the project's
+five checks and ``signoff run --record`` ran on the run's ``7_eco``:
+
+- ``make check-floorplan``: passes (43.2% at the floorplan, 49.4% after placement).
+- ``make check-scan``: passes on the hand-off netlist, as in the run itself.
+- ``make check-clocks``: fails. At ss, clk_core 10,756 sinks, insertion 6.595 ns and skew 2.344 ns;
+  clk_cfg 4.588 and 0.586 ns; clk_rx 3.231 and 0.068 ns; clk_tx 4.078 and 0.891 ns. At ff, clk_core
+  2.286 and 0.766 ns; the others pass. (Release 1.0 at ss: clk_core 5.520 and 1.572 ns.) Listing
+  clk_core's sinks by arrival at ss puts the latest, 5.7 to 6.3 ns, on the knot registers of the
+  degamma and regamma curve tables behind their table clock gates (g_colour[1] of u_degamma the
+  latest), where the router's violations lie, and the earliest, 3.94 ns, on frame controller and
+  demura registers.
+- ``make check-reset`` and ``make check-model``: pass (ss worst setup +0.412 ns at cfg_wvalid
+  against 0.727 ns, clk_core latency -0.295 ns against 0.364 ns).
+- ``signoff run``: SIGNOFF FAIL, 23 checks passed; failed crossings; open routing, antenna, drc,
+  lvs, slack, clocks and electrical. Bench, gate-level simulation, equivalence, RTL, mutants (30 of
+  30, 20 of 20 in control), coverage (99.0% of lines, 98.6% of branches), structure, placement,
+  macros, grid, parasitics, corners, power (202.9 mW at ss on test=workload), IR (0.079%), SDC,
+  constraints, exceptions, the rebuilt views, the lock and all seven deliberate faults passed
+  (bank_select_async_clear caught by test=resets, seed 3, on the assertion in pcp_stress_accum).
+
+The crossings check failed on one item: scan_out[0] takes u_input_fifo.storage. The stitch ended
+the first chain on storage[29][59], a clk_rx word of the input FIFO, and the functional mode budgets
+scan_out on clk_core; the chip ignores scan_out outside test, as for the last chain's end on the
+output FIFO, which was already listed. Commit fe5877c lists it as a crossing of scheme other, and
+``signoff run --only crossings`` of fe5877c on the same build passed, 11 of 11 items. The
+configuration is an input of the timing ECO stage, so the next full ``make signoff`` runs the ECO
+again.
+
+Open, against release 1.0's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - Run of 0c1dc08
+     - Release 1.0 (1bb6811)
+   * - Setup, func, ss
+     - -4.171 ns, 304 of 32,855 endpoints, TNS -323.8 ns; regamma knot_x[125] to its evaluator
+     - -1.804 ns, 200 of 29,815
+   * - Hold, func (ss / tt / ff)
+     - -1.560 / -0.916 / -0.573 ns, 139 to 180 endpoints; scan-data pins of the degamma knot
+       registers, from the evaluators
+     - -0.743 / -0.533 / -0.360 ns
+   * - Slew over 1 ns (ss / tt / ff)
+     - 1,659 / 200 / 100 pins, worst 6.497 ns at u_stress/wire5706/A
+     - 1,075 / 160 / 66
+   * - Capacitance (ss / tt)
+     - 40 / 3 pins
+     - 32 at ss
+   * - Clock pin slew at tt
+     - 180.96 ps on 24 of 13,286 pins
+     - 160.9 ps on 33
+   * - Port registers
+     - clk_core 0.664 ns at ss (4 of 13); shift 1.907 ns (15 of 13,282)
+     - 0.520 ns (2 of 15); shift 1.599 ns (1)
+   * - Routing
+     - 8,535 rule violations (6,286 of them shorts by rule; 2,495 shorts between nets), no open
+     - 1,277 and 329
+   * - Antennas
+     - 1,398 nets
+     - 1,316
+   * - DRC
+     - 1,621: 860 m1.2, 573 m2.2, 85 m3.2, 44 m1.7, 20 m2.7, 12 m2.1, 10 m4.2, 7 m1.1, 3 ct.2,
+       2 m3.7, 2 via.2, 2 via2.2, 1 npc.2
+     - 211
+   * - LVS
+     - 267 shorts (one joins VDD and VSS at _39_, as in release 1.0) and 156 wires touching an
+       SRAM's inner met1; no open
+     - 81 and 57
+
+The mended RTL's layout is worse than release 1.0's on every open item. Its violations and its
+latest clock sinks lie under the degamma tables, where the routing stage already failed to converge
+(section Run of 0c1dc08), and its worst setup and hold paths run through the curve tables.
+``runs/signoff_mended_excerpt.txt`` holds the run's verdict and failing items.

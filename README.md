@@ -6,122 +6,112 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**, and the RTL at this commit has **no signed-off layout yet**. Since
-release 1.0, commit 1dfd2e3 mends three faults that the bench now shows (a whole frame lost after an
-incomplete frame or a mid-frame stop of clk_rx, the first frame after a reset of the receiver
-dropped, and the memory banks' selects cleared by rst_n between clock edges), and commit 5ce3050
-asserts that the selects change only at a clock edge (section Changes since release 1.0). The first
-run of the mended RTL (commit 1dfd2e3) overflowed at global route by 2,169 units and was stopped in
-detailed routing; the flow now places without the screen west of the degamma tables (probe P2,
-commit a493787). A clean-clone `make gds views` of commit 0c1dc08, which places that way, gave 883
-overflow units at global route (release 1.0: 728), 5,118 router violations after the routing
-stage's ten iterations and 4,391 after the repair stage's five (release 1.0: 1,076 and 847). Its
-timing ECO's own timer read +0.037 ns of setup and +0.102 ns of hold at ss before its route, whose
-detailed router stopped after iteration 9 with 9,111 violations (release 1.0: 1,350), most of them
-met1 and met2 shorts below the degamma tables, and 1,398 nets break the antenna rule
-(`runs/mended.rst`, section Run of 0c1dc08). That layout, `7_eco`, is drawn in
-`runs/routed_mended.png`; its GDS and views were built, and **sign-off has not been run on it**.
-The layout, sign-off and
-layout-picture figures below are release 1.0's, of the RTL of 1bb6811.
+The block is **not signed off**. Since release 1.0, commit 1dfd2e3 mends three faults that the
+bench now shows (a whole frame lost after an incomplete frame or a mid-frame stop of clk_rx, the
+first frame after a reset of the receiver dropped, and the memory banks' selects cleared by rst_n
+between clock edges), and commit 5ce3050 asserts that the selects change only at a clock edge
+(section Changes since release 1.0).
 
-Release 1.0 is the tag `v1.0` on commit 1bb6811. `make signoff`
-on a clean clone of that commit, with an empty `build/`, ran every stage from synthesis to the
-timing ECO, the GDS, the views, the project's five checks and `signoff run`, which ended **SIGNOFF
-OPEN** with no failing check (`runs/signoff_release_excerpt.txt`, `runs/signoff.csv`; run record
-Timing ECO, section The release run of 1bb6811). Its layout repeats byte for byte that of the
-previous release run (commit 4301d24). Recovery, removal, the restart test, the reset tests,
-gate-level simulation, equivalence, crossings, parasitics, power, IR drop, the rebuilt views, the
-locked limits and all six deliberate faults passed. Open are setup (-1.804 ns at ss through the
-regamma curve tables), hold (-0.743 ns at ss on scan-data pins in u_white), slew on 1,075 pins at
-ss, clock pin slew (160.9 ps at tt on 33 pins) and two port-register spreads, 1,316 antenna nets,
-and the 1,350 router violations that the ECO's bounded detailed route left (sign-off counts 1,277
-rule violations and 329 shorts), with the LVS shorts and DRC errors at them. The ECO's own timer
-read -0.047 ns of setup and +0.112 ns of hold before its route; its global route sends the nets it
-changed round the congestion below the degamma tables at 4.26 times their half-perimeter (median),
-and the worst setup and hold paths of the sign-off run through such nets; routing them on shorter
-guides left the detailed router at 16,720 violations after iteration 6 (`runs/eco.rst`, section
-Where sign-off parts from the ECO's timer). Screens that lowered the cell density there took the
-overflow elsewhere at global route (3,181 and 3,885 units against 728; `runs/routability.rst`,
-section Screens moved to the degamma tables' east end). Two trials that routed the ECO's changed nets on the
-routing stage's own guides (trials A and B: the scripts of
-1bb6811 with the ECO's routing step changed as `runs/eco.rst` gives in full, committed on a branch that this repository does not hold; each a clean-clone `make signoff`
-resumed at the ECO from the release run's stages) took most of those detours away (setup -1.044 ns and -1.315 ns, slew
-over on 231 and 329 pins at ss, clock pin slew passing) but left more router violations (2,102 and
-1,641 after iteration 9, against 1,350), so the flow does not keep them (`runs/eco.rst`, section
-Changed nets on their old guides). The requirements' hand-off condition (recovery, removal
-and the restart test met) holds for what those checks judge, but the block is not signed off, so
-the hand-off goes on from this best routed database as the requirements allow.
-`views/` holds the release run's LEF, Liberty models, SDC files and pin order.
+The mended RTL has one layout: a clean-clone `make gds views` of commit 0c1dc08, placed without the
+screen west of the degamma tables (probe P2), whose views are committed in 174109c. `make signoff`
+of 174109c on that run's stages ended **SIGNOFF FAIL**: 23 checks passed, among them the bench,
+gate-level simulation of the routed netlist, equivalence, mutants, coverage, power, IR drop, the
+rebuilt views and all seven deliberate faults. Crossings failed on the first scan chain's end, a
+clk_rx word of the input FIFO at scan_out[0]; commit fe5877c lists it as the last chain's end was
+listed, and `signoff run --only crossings` of fe5877c on the same build passes. Open are setup
+(-4.171 ns at ss through the regamma curve tables), hold (-1.560 ns at ss on scan-data pins of the
+degamma knot registers), slew on 1,659 pins at ss, clock pin slew (181.0 ps at tt) and two
+port-register spreads, 1,398 antenna nets, 8,535 routing rule violations with 2,495 shorts between
+nets, and the LVS shorts (267) and DRC errors (1,621) at them. Of the project's checks the
+floorplan, scan shift (on the hand-off netlist), reset and timing-model checks pass, and the clock
+check fails (clk_core insertion 6.595 ns and skew 2.344 ns at ss). Records: `runs/mended.rst`,
+sections Run of 0c1dc08 and Sign-off of the run of 0c1dc08; `runs/signoff_mended_excerpt.txt`;
+`runs/signoff.csv`.
 
-![Routed layout of the release run](runs/routed_release.png)
+This layout is worse than release 1.0's on every open item. Its detailed router did not converge
+below the degamma tables: 5,118 violations after the routing stage, 4,391 after the repair stage
+and 9,111 after the ECO's route (release 1.0: 1,076, 847 and 1,350). A global route that holds back
+more of met1 and met2 puts its overflow where those violations are and shows this placement's
+demand there far above the four signal layers (22,326 units; `runs/mended.rst`, section Global
+route with more of met1 and met2 held back). Release 1.0 (tag `v1.0`, commit 1bb6811; its RTL has
+the three faults) remains the better-routed layout: SIGNOFF OPEN with setup -1.804 ns, hold
+-0.743 ns, 1,277 rule violations and 329 shorts (`doc/release_1.0.rst`,
+`runs/signoff_release_excerpt.txt`).
+
+The requirements' hand-off condition (recovery, removal and the restart test met) holds for what
+those checks judge on this layout, but the block is not signed off; the hand-off goes on from this
+routed database, the only one of the current RTL, as the requirements allow. `views/` holds its
+LEF, Liberty models, SDC files and pin order.
+
+![Routed layout of the mended RTL](runs/routed_mended.png)
 
 The picture is drawn by `scripts/layout_picture.py` (as `make routed-picture` runs it) from the
-`7_eco.def` of the release run of 1bb6811.
-
-Earlier layouts are drawn in `runs/routed_eco.png` (the fourth run after its ECO),
-`runs/routed_fourth.png` and `runs/routed.png` (commit abd529c). The placements of the run of
-1dfd2e3 and of probe P2 are drawn in `runs/placed_mended.png` and `runs/placed_mended_p2.png`. The trials not kept are drawn in
-`runs/routed_antenna_trial.png` (antenna repair on the guides) and `runs/routed_eco_guides_trial_a.png`
-and `runs/routed_eco_guides_trial.png` (trials A and B of the ECO's routing on old
-guides).
+`7_eco` of the run of 0c1dc08. Release 1.0's layout is drawn in `runs/routed_release.png`, earlier
+layouts in `runs/routed_eco.png` (the fourth run after its ECO), `runs/routed_fourth.png` and
+`runs/routed.png` (commit abd529c), and the placements of the run of 1dfd2e3 and of probe P2 in
+`runs/placed_mended.png` and `runs/placed_mended_p2.png`. The trials not kept are drawn in
+`runs/routed_antenna_trial.png` (antenna repair on the guides) and
+`runs/routed_eco_guides_trial_a.png` and `runs/routed_eco_guides_trial.png` (trials A and B of the
+ECO's routing on old guides, `runs/eco.rst`).
 
 ## Changes since release 1.0
 
 Each fault below has a bench test that fails on the RTL of commit 3d070b3 (release 1.0's RTL) and
-passes on this commit's (`make bench` of this commit: lock, design and bench pass, 9 runs).
+passes on the mended RTL (sign-off's `bench` in `make signoff` of 174109c: 14 of 14 items).
 
 | Fault | Mend | Test |
 |---|---|---|
 | The whole frame after an incomplete frame, or after a mid-frame stop of clk_rx with the lock held, is lost: the frame gap restarted at the abandonment and the input FIFO filled while line 0 was fetched | gaps count from the last pair read; input FIFO of 32 pairs (1dfd2e3) | `test=incomplete` (16 misses on 3d070b3) |
 | The first frame after a reset of the receiver (rst_n, lock loss, standby) is dropped as BLANKING | the receiver's blanking count leaves reset full; a hold starts no gap (1dfd2e3) | `test=receiver` (20 misses on 3d070b3) |
 | rst_n between clk_core edges changes a bank's select at a time unrelated to its clock, which can leave the addressed word undefined | the selects' flops clear at a clk_core edge (1dfd2e3); assertions `a_select_at_edge` in the demura fetch and the stress accumulator (5ce3050) | `test=banks`, and the deliberate fault `bank_select_async_clear`, on which test=resets, test=host and test=banks fail |
-| The scan shift simulation judged the placed netlist, not the one handed off | `make check-scan` shifts the hand-off netlist that the views stage writes from `7_eco`, within `make signoff` (3c816d5) | passes on the hand-off netlist of the run of 0c1dc08 (its `7_eco`: 8 chains of 1,660 or 1,661 flops); fails with one link broken |
+| The scan shift simulation judged the placed netlist, not the one handed off | `make check-scan` shifts the hand-off netlist that the views stage writes from `7_eco`, within `make signoff` (3c816d5) | passes on the hand-off netlist of the run of 0c1dc08 (its `7_eco`: 8 chains of 1,660 or 1,661 flops), within `make signoff` of 174109c; fails with one link broken |
 
 The interface page, the specification and the integration notes state the behaviour at the ports
-that these changes give (commit 264380c).
+that these changes give (commit 264380c), and the vertical blanking limit on the first frame after a
+lock loss (commit d146bd3).
 
 ## Targets and results
 
-Routed and sign-off figures come from `signoff run` in the release run (`make signoff` of commit
-1bb6811) and from the project's checks in the same run (`make check-floorplan`, `check-scan`,
-`check-clocks`, `check-reset`, `check-model`). Bench, mutant, coverage and gate-level figures come
-from the same sign-off run. The layout of this run repeats, figure for figure, those of the release
-run of 4301d24 and of the earlier candidate c50a065, whose stage scripts are the same.
-RTL was frozen at commit 7409042; the changes since (1dfd2e3, 5ce3050) each answer a failing test
-(section Changes since release 1.0).
+Routed and sign-off figures come from `make signoff` of commit 174109c on the stages of the run of
+0c1dc08 (the layout of the mended RTL; `runs/mended.rst`): `signoff run` and the project's checks in
+the same run (`make check-floorplan`, `check-scan`, `check-clocks`, `check-reset`, `check-model`).
+Bench, mutant, coverage and gate-level figures come from the same sign-off run. Release 1.0's
+figures (`make signoff` of 1bb6811) follow as "release 1.0:" where they differ. RTL was frozen at commit
+7409042; the changes since (1dfd2e3, 5ce3050) each answer a failing test (section Changes since
+release 1.0).
 
 | Target | Specification | Measured | Where | State |
 |---|---|---|---|---|
-| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s, the same on the mended RTL | bench `test=workload`, release run (1bb6811); `make bench` of 093bdf7 | met |
-| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist of 1bb6811; on the mended RTL it passes, with `test=incomplete` and `test=receiver` for stops and resets that break a frame; no netlist of the mended RTL simulated yet | sign-off `bench`, `gatesim`, release run (1bb6811); `make bench` of 093bdf7 | met in simulation on the RTL |
-| Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, release run (1bb6811) | met in simulation |
-| Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, release run (1bb6811) | met |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20, in the release run and on the mended RTL and bench | sign-off `mutants`, release run (1bb6811); `make bench` of 093bdf7 | met |
-| Coverage | 90% of lines and branches | 99.0% of lines (1,019 of 1,029), 98.6% of branches (437 of 443) on the mended RTL and bench; passes in the release run | sign-off `coverage`, `make bench` of 093bdf7 | met |
-| Cells | about 38,000 (size check: 114,000 logic cells at most) | 100,043 cells; 104,727 for the mended RTL of 1dfd2e3 and 104,686 for that of 0c1dc08 (`runs/mended.rst`) | synthesis of 7409042, 1dfd2e3 and 0c1dc08 | below the size check; 2.7 times the plan, open |
-| Starting utilization | 45% | 42.9% by the floorplan check | `make check-floorplan`, release run (1bb6811) | within the check's 3 points; 2 points under the target for routability (`runs/routability.rst`) |
-| Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.7 x 1,689.1 um (4.989 mm2), 1.75:1 | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
-| Scan | eight chains within 10% | 8 x 1,533 or 1,534 flops, 0.07% spread; shift simulation of the placed netlist passes (release run); the mended RTL gives 8 x 1,660 or 1,661 flops, 0.06%, and `make check-scan` shifts every chain of the hand-off netlist of the run of 0c1dc08 (written by its views stage from `7_eco`), which passes | `make check-scan`, release run (1bb6811); run of 0c1dc08 | met in simulation; that layout is not signed off |
-| Setup at ss_100C_1v60 | 0 ns | -1.804 ns, 200 of 29,815 endpoints (TNS -133.8 ns), regamma table knot_x to its evaluator; -0.047 ns in the ECO's own timer before routing; -1.044 ns (trial A) and -1.315 ns (trial B) of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
-| Hold | 0 ns with 50 ps uncertainty, ss to ff | -0.743 ns at ss, -0.533 ns at tt, -0.360 ns at ff, on scan-data pins in u_white (28 to 121 endpoints a mode and corner); +0.112 ns at ss and +0.030 ns at ff in the ECO's own timer; -0.096 ns (trial A) and -0.514 ns (trial B) at ss, not kept (`runs/eco.rst`) | sign-off `slack`, release run (1bb6811) | missed |
-| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, release run (1bb6811) | met |
-| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 5.520 ns, clk_cfg 4.596 ns, clk_rx 3.240 ns, clk_tx 3.547 ns | `make check-clocks`, release run (1bb6811) | missed on clk_core, clk_cfg and clk_tx |
-| Clock skew | 0.6 ns per domain | clk_core 1.572 ns at ss and 0.560 ns at ff; clk_rx 0.595 ns, clk_tx 0.542 ns, clk_cfg 0.187 ns at ss (every clock net read from the views' SPEF) | same | missed on clk_core at ss |
-| Clock pin slew | 150 ps at tt | 160.9 ps on 33 of 12,270 pins; passes in trials A and B of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `clocks`, release run (1bb6811) | missed by 10.9 ps |
-| Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.520 ns at ss (2 of 15), shift 1.599 ns (1 of 12,266); clk_tx passes | sign-off `clocks`, release run (1bb6811) | missed on two items |
-| Routing | met1 to met4, no overflow, no violation | 728 overflow units at global routing (883 in the run of 0c1dc08, whose routing and repair stages left 5,118 and 4,391 router violations, `runs/mended.rst`); 1,277 rule violations and 329 shorts after the ECO's detailed route (1,350 router violations after iteration 9, where it stops); no net open; trials A and B of the ECO's routing on old guides left 2,102 and 1,641 router violations, and trial B 1,563 rule violations and 373 shorts at sign-off (`runs/eco.rst`) | `make grt`, sign-off `routing`, release run (1bb6811) | missed |
-| Static IR drop | 3% per rail at 8 mW per SRAM | 0.08% on VDD and on VSS (1.27 mV) at 192 mW | sign-off `ir`, `power`, release run (1bb6811) | met, estimate |
-| LVS | clean | 81 shorts (one of them joins VDD and VSS through a net at _39_) and 57 wires touching an SRAM's inner met1, all at the router's violations; no open (SRAMs as black boxes) | sign-off `lvs`, release run (1bb6811) | missed |
-| DRC | none | 121 m1.2, 68 m2.2, 8 m3.2, 5 m1.7, 4 m4.2, 2 m1.1, 2 m3.1 and one npc.2, at the router's violations (SRAMs as black boxes, density not checked) | sign-off `drc`, release run (1bb6811) | open |
-| Antennas | none | 1,316 nets, more than the 100 that the ECO repairs; four ways of repairing them tried (`runs/closure.rst`, `runs/eco.rst`); repair on the global-route guides, routed through the ECO in a trial (the scripts of 1bb6811 with that repair added, on the release run's placement) left 485 nets at sign-off but setup at -3.344 ns and 1,471 rule violations, so the flow does not keep it (`runs/closure.rst`, Antennas on the guides, routed through the ECO) | sign-off `antenna`, release run (1bb6811) | missed |
-| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,075 pins at ss (worst 4.887 ns in u_degamma), 160 at tt, 66 at ff; capacitance over on 32 pins at ss; 231 slew pins at ss in trial A and 329 in trial B of the ECO's routing on old guides, not kept (`runs/eco.rst`) | sign-off `electrical`, release run (1bb6811) | missed |
-| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, release run (1bb6811) | met |
-| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, release run (1bb6811) | met |
-| Crossings, structure | every crossing listed and clean | both pass | sign-off `crossings`, `structure`, release run (1bb6811) | met |
-| Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, release run (1bb6811) | met |
+| Sustained throughput | 148.5 Mpixel/s at least | 164.91 Mpixel/s | bench `test=workload`, sign-off of 174109c | met |
+| Restart test | clk_rx, clk_tx and standby stopped 8 times each, under 50,000 cycles, output equal to the model | passes on the RTL, the synthesized and the routed netlist, with `test=incomplete` and `test=receiver` for stops and resets that break a frame | sign-off `bench`, `gatesim`, sign-off of 174109c | met in simulation |
+| Reset tests | each reset alone, at its minimum length, in mid-traffic | passes | sign-off `gatesim`, sign-off of 174109c | met in simulation |
+| Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, sign-off of 174109c | met |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, sign-off of 174109c | met |
+| Coverage | 90% of lines and branches | 99.0% of lines (1,019 of 1,029), 98.6% of branches (437 of 443) | sign-off `coverage`, sign-off of 174109c | met |
+| Cells | about 38,000 (size check: 114,000 logic cells at most) | 104,686 cells (release 1.0: 100,043) | synthesis of 0c1dc08 | below the size check; 2.7 times the plan, open |
+| Starting utilization | 45% | 43.2% by the floorplan check (release 1.0: 42.9%) | `make check-floorplan`, sign-off of 174109c | within the check's 3 points; under the target for routability (`runs/routability.rst`) |
+| Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.66 x 1,729.92 um (5.110 mm2), 1.71:1 (release 1.0: 2,953.7 x 1,689.1 um) | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
+| Scan | eight chains within 10% | 8 x 1,660 or 1,661 flops, 0.06% spread; `make check-scan` shifts every chain of the hand-off netlist (the views stage's, from `7_eco`) and passes | `make check-scan`, sign-off of 174109c | met in simulation |
+| Setup at ss_100C_1v60 | 0 ns | -4.171 ns, 304 of 32,855 endpoints (TNS -323.8 ns), regamma table knot_x to its evaluator; +0.037 ns in the ECO's own timer before its route (release 1.0: -1.804 ns) | sign-off `slack`, sign-off of 174109c | missed |
+| Hold | 0 ns with 50 ps uncertainty, ss to ff | -1.560 ns at ss, -0.916 ns at tt, -0.573 ns at ff, on scan-data pins of the degamma knot registers (139 to 191 endpoints a mode and corner); +0.102 ns at ss in the ECO's own timer (release 1.0: -0.743, -0.533, -0.360 ns) | sign-off `slack`, sign-off of 174109c | missed |
+| Recovery and removal | met on every asynchronous reset pin | met at every corner in both modes | sign-off `slack`, sign-off of 174109c | met |
+| Clock insertion | 3.5 ns, 4.0 ns for clk_cfg | at ss: clk_core 6.595 ns, clk_cfg 4.588 ns, clk_rx 3.231 ns, clk_tx 4.078 ns (release 1.0: 5.520, 4.596, 3.240, 3.547 ns) | `make check-clocks`, sign-off of 174109c | missed on clk_core, clk_cfg and clk_tx |
+| Clock skew | 0.6 ns per domain | at ss: clk_core 2.344 ns, clk_tx 0.891 ns, clk_cfg 0.586 ns, clk_rx 0.068 ns; clk_core 0.766 ns at ff; the latest clk_core sinks are the curve tables' knot registers (release 1.0: clk_core 1.572 ns at ss) | same | missed on clk_core and clk_tx |
+| Clock pin slew | 150 ps at tt | 181.0 ps on 24 of 13,286 pins (release 1.0: 160.9 ps on 33) | sign-off `clocks`, sign-off of 174109c | missed |
+| Port registers | 0.5 ns from their mean (1.5 ns in shift) | clk_core 0.664 ns at ss (4 of 13), shift 1.907 ns (15 of 13,282); clk_cfg, clk_rx and clk_tx pass (release 1.0: 0.520 ns, 1.599 ns) | sign-off `clocks`, sign-off of 174109c | missed on two items |
+| Routing | met1 to met4, no overflow, no violation | 883 overflow units at global routing; router violations 5,118 after the routing stage, 4,391 after its repair, 9,111 after the ECO's route; 8,535 rule violations and 2,495 shorts at sign-off, no net open (release 1.0: 728; 1,076, 847, 1,350; 1,277 and 329) | `make grt`, sign-off `routing`, sign-off of 174109c | missed |
+| Static IR drop | 3% per rail at 8 mW per SRAM | 0.079% on VDD and on VSS (1.26 mV) at 202.9 mW (release 1.0: 0.08% at 192 mW) | sign-off `ir`, `power`, sign-off of 174109c | met, estimate |
+| LVS | clean | 267 shorts (one of them joins VDD and VSS through a net at _39_) and 156 wires touching an SRAM's inner met1, at the router's violations; no open (SRAMs as black boxes; release 1.0: 81 and 57) | sign-off `lvs`, sign-off of 174109c | missed |
+| DRC | none | 1,621 errors: 860 m1.2, 573 m2.2, 85 m3.2, 44 m1.7, 20 m2.7, 12 m2.1, 10 m4.2, 7 m1.1 and 10 of five other rules, at the router's violations (SRAMs as black boxes, density not checked; release 1.0: 211) | sign-off `drc`, sign-off of 174109c | missed |
+| Antennas | none | 1,398 nets, more than the 100 that the ECO repairs (release 1.0: 1,316); four ways of repairing them tried on release 1.0's placement (`runs/closure.rst`, `runs/eco.rst`) | sign-off `antenna`, sign-off of 174109c | missed |
+| Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,659 pins at ss (worst 6.497 ns in u_stress), 200 at tt, 100 at ff; capacitance over on 40 pins at ss and 3 at tt (release 1.0: 1,075, 160, 66; 32) | sign-off `electrical`, sign-off of 174109c | missed |
+| Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, sign-off of 174109c | met |
+| Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, sign-off of 174109c | met |
+| Crossings, structure | every crossing listed and clean | structure passes; crossings failed on scan_out[0], the first chain's end on an input FIFO word; listed in fe5877c, after which `signoff run --only crossings` passes on the same build (11 of 11) | sign-off `crossings`, `structure`, sign-off of 174109c; `signoff run --only crossings` of fe5877c | met for the listed chain ends; not yet in a full run |
+| Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, sign-off of 174109c | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 2dbac72) | met |
-| Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.338 ns at cfg_awvalid (limit 0.727), hold +0.200 ns at rx_pixel0[22] (limit 0.404), clk_core latency -0.249 ns (limit 0.364), at ss | `make check-model`, release run (1bb6811) | met |
-| Deliberate faults | each caught by a check | 6 of 6 in the release run; the seventh, `bank_select_async_clear`, caught by sign-off's `faults` in a partial run on 0c1dc08 without a build (the assertion in pcp_stress_accum fails test=resets, seed 3); in that run `reset_sync_one_stage` and `liberty_arc_removed` could not run, as they need built files | sign-off `faults`, release run (1bb6811); `signoff run --only faults` of 0c1dc08 | met for the six in the release run; the seventh caught, not yet in a full run |
+| Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.412 ns at cfg_wvalid (limit 0.727), hold +0.246 ns at cfg_awaddr[4] (limit 0.727), clk_core latency -0.295 ns (limit 0.364), at ss | `make check-model`, sign-off of 174109c | met |
+| Deliberate faults | each caught by a check | 7 of 7, among them `bank_select_async_clear` (the assertion in pcp_stress_accum fails test=resets, seed 3) | sign-off `faults`, sign-off of 174109c | met |
 
 Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are
 estimates. The runs and their records are in `runs/index.rst`; every open item stands in
@@ -160,4 +150,4 @@ command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed
 - `doc/integration.rst`: notes for the chip's top level
 - `doc/release_1.0.rst`: what release 1.0 holds, its figures and its open items
 - `runs/index.rst`: the table of runs and their records; `runs/mended.rst`: the runs of the mended RTL and the placements between them
-- `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`) from the release run's `7_eco`
+- `views/`: the LEF, Liberty models, SDC files and pin order handed to the top level, written by `make views` (`flow/scripts/views.tcl`) from the `7_eco` of the run of 0c1dc08 (commit 174109c)
