@@ -175,7 +175,7 @@ Second review
      - Scan capture is timed in no mode, though one test clock drives all the domains.
      - The shift-mode constraints leave scan_en free and apply no functional false path, so capture
        paths across the domains are timed and repaired for hold.
-     - Shift-mode timing in sign-off's slack check. In ``make signoff`` of 174109c it judged the
+     - Shift-mode timing in sign-off's slack check. In ``make signoff`` of fe5877c it judged the
        routed layout of the run of 0c1dc08 in shift mode: hold missed on scan-data pins of the
        degamma knot registers, as in func (README, Hold row).
 

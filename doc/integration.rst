@@ -5,7 +5,7 @@ Baselard-PCP is the panel compensation pipeline of the RGBW OLED timing controll
 to the chip's top level as one flat hard block, ``baselard_pcp``, in sky130, with nine SRAM macros,
 about 105,000 standard cells after synthesis and every pin on its south edge. The block is not
 signed off. The views and layout figures here are those of the layout of the current RTL, the run
-of commit 0c1dc08, signed off by ``make signoff`` of commit 174109c (run record Layout of the
+of commit 0c1dc08, signed off by ``make signoff`` of commit fe5877c (run record Layout of the
 mended RTL, sections Run of 0c1dc08 and Sign-off of the run of 0c1dc08). Since release 1.0 the RTL
 has changed inside the block, with the same ports, to mend three faults (the README's section
 Changes since release 1.0), and the outline is taller: 2,953.66 x 1,729.92 um. The section Known
@@ -201,7 +201,7 @@ below.
      - 0.578 ns over at ss; skew over at ss
 
 These figures are from the project's clock check (``make check-clocks``) in ``make signoff`` of
-commit 174109c, on the ``7_eco`` of the run of 0c1dc08 with the calibre extraction that the views
+commit fe5877c, on the ``7_eco`` of the run of 0c1dc08 with the calibre extraction that the views
 carry. clk_core's latest sinks, 5.7 to 6.3 ns at ss, are the knot registers of the curve tables
 behind their table clock gates, where the router left its violations. The views' SPEF names the bar as its hierarchy divider, so
 that the clock nets that the tree builder named with a slash (the curve-table leaves, such as
@@ -488,7 +488,7 @@ divider is bypassed.
    * - Shift simulation through every chain
      - ``make check-scan`` shifts the hand-off netlist, which the views stage writes from ``7_eco``.
        On that netlist of the run of commit 0c1dc08, every chain shifts (``make signoff`` of
-       commit 174109c).
+       commit fe5877c).
 
 The stitch (``flow/scripts/stitch.tcl``) orders the flops by clock domain from west to east and cuts
 the sequence into eight balanced chains. Wherever a chain passes into another domain a lockup latch
@@ -505,7 +505,7 @@ Power
 
 The block has one supply, VDD, returned on VSS, both on the met5 pins. The figures below come from
 sign-off's ``power`` and ``ir`` checks on the ``7_eco`` of the run of 0c1dc08 (``make signoff`` of
-commit 174109c). The power is that of the workload simulated
+commit fe5877c). The power is that of the workload simulated
 on the final netlist with its parasitics, at ss_100C_1v60, with 8 mW charged to each SRAM macro. It
 rests on the SRAM's typical-only model and leaves out glitch power, so the figures are estimates.
 
@@ -539,7 +539,7 @@ Known limits
 ------------
 
 The block is not signed off. The figures here come from the ``7_eco`` of the run of 0c1dc08
-(``make signoff`` of commit 174109c; run record Layout of the mended RTL, section Sign-off of the
+(``make signoff`` of commit fe5877c; run record Layout of the mended RTL, section Sign-off of the
 run of 0c1dc08), whose sign-off verdict and open items are in the README. These open items affect
 integration.
 

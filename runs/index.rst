@@ -489,6 +489,15 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 8,535 rule violations, 2,495 shorts; 1,621 DRC errors; 267 LVS shorts
      - 104,677 (sign-off's count)
      - 1.178 cells at sign-off (outline 5.110)
+   * - fe5877c (stages of the run of 0c1dc08, timing ECO run again)
+     - ``make signoff``: SIGNOFF OPEN, 24 checks pass, seven open, none failed; ``7_eco.odb`` equal byte for byte to the run's (``mended.rst``, Sign-off of the run of 0c1dc08)
+     - -4.171 at ss
+     - -323.8
+     - -1.560 at ss, -0.573 at ff
+     - 883
+     - the same as 174109c
+     - 104,677 (sign-off's count)
+     - 1.178 cells at sign-off (outline 5.110)
 
 Records
 -------

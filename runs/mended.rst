@@ -211,7 +211,7 @@ five checks and ``signoff run --record`` ran on the run's ``7_eco``:
   demura registers.
 - ``make check-reset`` and ``make check-model``: pass (ss worst setup +0.412 ns at cfg_wvalid
   against 0.727 ns, clk_core latency -0.295 ns against 0.364 ns).
-- ``signoff run``: SIGNOFF FAIL, 23 checks passed; failed crossings; open routing, antenna, drc,
+- ``signoff run``: SIGNOFF FAIL, 23 checks passed; failed crossings (below); open routing, antenna, drc,
   lvs, slack, clocks and electrical. Bench, gate-level simulation, equivalence, RTL, mutants (30 of
   30, 20 of 20 in control), coverage (99.0% of lines, 98.6% of branches), structure, placement,
   macros, grid, parasitics, corners, power (202.9 mW at ss on test=workload), IR (0.079%), SDC,
@@ -222,9 +222,17 @@ The crossings check failed on one item: scan_out[0] takes u_input_fifo.storage. 
 the first chain on storage[29][59], a clk_rx word of the input FIFO, and the functional mode budgets
 scan_out on clk_core; the chip ignores scan_out outside test, as for the last chain's end on the
 output FIFO, which was already listed. Commit fe5877c lists it as a crossing of scheme other, and
-``signoff run --only crossings`` of fe5877c on the same build passed, 11 of 11 items. The
-configuration is an input of the timing ECO stage, so the next full ``make signoff`` runs the ECO
-again.
+``signoff run --only crossings`` of fe5877c on the same build passed, 11 of 11 items.
+
+The sign-off configuration is an input of the timing ECO stage, so ``make signoff`` of fe5877c, in
+a fresh clone of that commit with a copy of the run's build, kept every stage through the routing
+repair and ran the ECO again (7,258 s, from 03:07 UTC), then the GDS and the views. The ECO repeated
+itself: 2,319 cells changed, 5,143 nets routed again, the same router counts after each iteration
+down to 9,111, and a ``7_eco.odb`` equal byte for byte to the run's. The views equalled the
+committed ones (sign-off's rebuilt check passed). The project's checks gave the same figures, and
+``signoff run --record`` ended at 06:25 UTC with **SIGNOFF OPEN**: 24 checks passed, crossings among
+them (11 of 11 items), none failed, and the seven open checks hold the same items and figures as in
+the run of 174109c, item for item. ``runs/signoff.csv`` is its record, equal to that of 174109c.
 
 Open, against release 1.0's figures:
 
@@ -272,4 +280,5 @@ Open, against release 1.0's figures:
 The mended RTL's layout is worse than release 1.0's on every open item. Its violations and its
 latest clock sinks lie under the degamma tables, where the routing stage already failed to converge
 (section Run of 0c1dc08), and its worst setup and hold paths run through the curve tables.
-``runs/signoff_mended_excerpt.txt`` holds the run's verdict and failing items.
+``runs/signoff_mended_excerpt.txt`` holds the verdict lines and failing items of ``make signoff`` of
+fe5877c.
