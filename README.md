@@ -110,7 +110,7 @@ release 1.0).
 | Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, sign-off of fe5877c | met |
 | Crossings, structure | every crossing listed and clean | both pass; the first chain's end on an input FIFO word, at scan_out[0], is listed as the last chain's end is (it failed crossings in `make signoff` of 174109c) | sign-off `crossings`, `structure`, sign-off of fe5877c | met |
 | Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, sign-off of fe5877c | met |
-| Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of 2dbac72) | met |
+| Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of c15be19, clean clone, empty HOME) | met |
 | Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.412 ns at cfg_wvalid (limit 0.727), hold +0.246 ns at cfg_awaddr[4] (limit 0.727), clk_core latency -0.295 ns (limit 0.364), at ss | `make check-model`, sign-off of fe5877c | met |
 | Deliberate faults | each caught by a check | 7 of 7, among them `bank_select_async_clear` (the assertion in pcp_stress_accum fails test=resets, seed 3) | sign-off `faults`, sign-off of fe5877c | met |
 
@@ -134,7 +134,7 @@ estimates. The runs and their records are in `runs/index.rst`; every open item s
 | `make check-model` | each corner's Liberty model at a one-instance top against the routed netlist with its SPEF, port by port |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | everything from a clean checkout to GDS and views, the project's checks and the full sign-off, whose figures it writes to `runs/signoff.csv` |
-| `make ci` | what CI runs (`bash .ci/run`): the bench, mutants and coverage, then placement without its repairs (`PLACE_REPAIR=0`), the floorplan check, early sign-off and the reset check; 16 minutes in a clean-clone trial of 8f5080d, with an empty HOME |
+| `make ci` | what CI runs (`bash .ci/run`): the bench, mutants and coverage, then placement without its repairs (`PLACE_REPAIR=0`), the floorplan check, early sign-off and the reset check; 16 minutes in a clean-clone trial of c15be19, with an empty HOME |
 
 The test command is `bash .ci/run`. A stage runs again only when the content of its inputs changes.
 Results go to `build/`, which you can make a link to a larger disk.
