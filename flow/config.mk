@@ -29,10 +29,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 12121
 # Synthesis hierarchy
 # Only the modules named below keep their hierarchy: every unit of the top, the synchronizers, clock
 # gates and SRAM wrappers, which the scan, clock tree and floorplan scripts and the constraints find
-# by module or path, and the white pixels and chroma lanes, whose register copies would otherwise be
-# merged. The size limit lies far above any module's estimate, so every other module is flattened
-# into its parent, and the constant columns of the carry-save trees reach the registers and adders
-# after them. Synthesis stops on a name that no longer exists.
+# by module or path, the white pixels and chroma lanes, whose register copies would otherwise be
+# merged, and the curve tables. The size limit lies far above any module's estimate, so every other
+# module is flattened into its parent, and the constant columns of the carry-save trees reach the
+# registers and adders after them. Synthesis stops on a name that no longer exists.
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000
 
 KEEP_UNITS = \
@@ -64,6 +64,14 @@ KEEP_SYNCHRONIZERS = \
 	pcp_sync_bit$$baselard_pcp.u_output_fifo.u_req_sync \
 	pcp_sync_bit$$baselard_pcp.u_lock_filter.u_lock_sync \
 	pcp_sync_bit$$baselard_pcp.u_standby.u_request_sync
+# Keep each curve table's write logic its own
+# Flattened, the tables of one unit shared their write enables and write-data terms field by field,
+# so the placer gathered each field of every colour in one place, and every evaluator drew its knots
+# from all of them across 900 um of the band, which overflowed under the degamma tables. Each table
+# then pays its own enable gates, about 4,000 cells in all.
+KEEP_TABLES = \
+	$(foreach colour,0 1 2,pcp_curve_table$$baselard_pcp.u_degamma.g_colour[$(colour)].u_table) \
+	$(foreach colour,0 1 2 3,pcp_curve_table$$baselard_pcp.u_regamma.g_colour[$(colour)].u_table)
 KEEP_CLOCK_GATES = \
 	$(foreach colour,0 1 2,pcp_clock_gate$$baselard_pcp.u_degamma.g_colour[$(colour)].u_table.u_gate) \
 	$(foreach colour,0 1 2 3,pcp_clock_gate$$baselard_pcp.u_regamma.g_colour[$(colour)].u_table.u_gate)
@@ -73,7 +81,7 @@ KEEP_SRAMS = \
 KEEP_COPIES = \
 	$(foreach pixel,0 1,pcp_white_pixel$$baselard_pcp.u_white.g_pixel[$(pixel)].u_pixel) \
 	$(foreach pixel,0 1,$(foreach colour,0 1 2,pcp_chroma_lane$$baselard_pcp.u_white.g_pixel[$(pixel)].u_pixel.g_chroma[$(colour)].u_lane))
-export SYNTH_KEEP_MODULES = $(KEEP_UNITS) $(KEEP_SYNCHRONIZERS) $(KEEP_CLOCK_GATES) $(KEEP_SRAMS) $(KEEP_COPIES)
+export SYNTH_KEEP_MODULES = $(KEEP_UNITS) $(KEEP_SYNCHRONIZERS) $(KEEP_TABLES) $(KEEP_CLOCK_GATES) $(KEEP_SRAMS) $(KEEP_COPIES)
 
 # Threads
 export NUM_CORES = 6

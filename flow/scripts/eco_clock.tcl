@@ -209,6 +209,36 @@ proc repair_clock_pin_slew {} {
         }
     }
     puts "\[stage\] clock pin slew: $upsized drivers upsized, $split split buffers added"
+    strengthen_copy_inputs
+}
+
+# Strengthen the drivers ahead of the copies
+# A copy hangs on its driver's input net, and where that net comes from a clkbuf_2 of a balance
+# chain, the chain's last stage drove four clkbuf_16 inputs with 1.18 ns of slew at ss and put 1 ns
+# on a curve table's leaf (run of 0c1dc08). Such a driver becomes a clkbuf_8.
+proc strengthen_copy_inputs {} {
+    set block [ord::get_db_block]
+    set stronger [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set done [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match eco_clock_split_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [dict exists $done [$net getName]]} {
+            continue
+        }
+        dict set done [$net getName] 1
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set driver [$output getInst]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_[124]$} [[$driver getMaster] getName]]} {
+            puts "\[stage\]   [$net getName]: [$driver getName] from [[$driver getMaster] getName] to clkbuf_8"
+            $driver swapMaster $stronger
+        }
+    }
 }
 
 # Repeat long clock wires

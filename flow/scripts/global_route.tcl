@@ -12,9 +12,11 @@ file mkdir $env(BUILD)/reports
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Leave room on the lower layers
-# Pin access crowds met1 and met2, so the router plans with part of them held back.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
+# Pin access crowds met1 and met2, so the router plans with part of them held back. With 25% and 20%
+# held back the global route put a quarter of its overflow where the detailed router later failed,
+# and with 45% and 35% it put its largest counts on exactly those squares.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 

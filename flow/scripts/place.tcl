@@ -54,11 +54,12 @@ foreach {box density} $placement_screens {
 # Timing-driven placement is left off at this size, since its first update had spent over 20 minutes
 # in repair, slack estimation and rebuffering on 8 threads. Repair follows placement instead.
 # The placer spreads the cells evenly over the free rows (the uniform density), and routability
-# inflation may raise the density by 0.04. With the placer's own cap of 0.99 the FIFO storage packed
-# so tightly that legalization failed (DPL-0036), and at 0.75 the east end of the band overflowed at
-# global routing.
+# inflation may raise the density by 0.08. At 0.04 the inflation stopped at the cap in its second
+# round, and 0.08 took the global route's overflow from 22,326 to 20,135 units. At 0.12, and with the
+# placer's own cap of 0.99, the FIFO storage packed so tightly that legalization failed (DPL-0036).
+# At 0.75 the east end of the band overflowed at global routing.
 set uniform_density [gpl::get_global_placement_uniform_density]
-set max_density [expr {$uniform_density + 0.04}]
+set max_density [expr {$uniform_density + 0.08}]
 puts "\[stage\] uniform density [format %.3f $uniform_density], routability cap [format %.3f $max_density]"
 set start [clock seconds]
 global_placement -routability_driven -density $uniform_density -routability_max_density $max_density
