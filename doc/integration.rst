@@ -106,10 +106,9 @@ keeps one copy of each.
 Placement and pins
 ------------------
 
-The width is 2,953.7 um, set by four SRAM columns with their channels. The height follows the
-netlist's cell area at the floorplan's utilization (43%). The layout of commit abd529c is
-2,953.7 x 1,689.1 um (4.989 mm2) against the limit of 5.26 mm2, and the LEF gives the size of the
-delivered layout.
+The width is 2,953.66 um, set by four SRAM columns with their channels. The height follows the
+netlist's cell area at the floorplan's utilization (43%). The delivered layout is 2,953.66 x
+1,729.92 um (5.110 mm2) against the limit of 5.26 mm2, as its LEF gives.
 
 Place the block unrotated (R0), with its south edge facing the receiver, the host bus and the
 transmitter. All 288 signal pins are on that edge, on met2, each 0.28 um wide and 2.0 um deep on the
@@ -444,8 +443,8 @@ next pair sent carries tx_sof and opens the next frame, which follows the same r
      - Output starts with the first frame taken.
 
 The restart test (clk_rx, clk_tx and standby stopped 8 times each at random phase) and the reset
-tests pass in RTL simulation. Every testbench run also passed on the synthesized and the final
-netlist of the layout of commit ce86593 (sign-off ``gatesim``).
+tests pass in RTL simulation. Every testbench run also passed on the synthesized netlist and on
+the final netlist of the delivered layout (sign-off ``gatesim``).
 
 Scan
 ----

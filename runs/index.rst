@@ -498,6 +498,33 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - the same as 174109c
      - 104,677 (sign-off's count)
      - 1.178 cells at sign-off (outline 5.110)
+   * - e5d6943, probes pA, pB, pD (placement settings)
+     - global route with 45% of met1 and 35% of met2 held back (``mended.rst``, Curve tables kept whole)
+     - -2.867, -2.746, -2.662 routed estimate
+     - n/a
+     - n/a
+     - 20,135, 17,645, 20,642
+     - not routed
+     - 104,686
+     - n/a
+   * - e5d6943 with the curve tables kept, probe pE (pB's settings)
+     - the same
+     - -1.548 routed estimate
+     - n/a
+     - n/a
+     - 1,178
+     - not routed
+     - 108,715
+     - n/a
+   * - 767eb03 (probe pF, the flow of that commit)
+     - the same
+     - -2.679 routed estimate
+     - n/a
+     - n/a
+     - 981
+     - not routed
+     - 108,715
+     - 5.150 outline
 
 Records
 -------
@@ -516,4 +543,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
-* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back.
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, and the probes that kept the curve tables whole (commit 767eb03).

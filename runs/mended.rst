@@ -191,6 +191,81 @@ violations. The tighter reserve reproduces the detailed router's map, so it is a
 placement at global route than the flow's; with it this placement's demand exceeds the four signal
 layers by far. It was not routed in detail and the flow keeps its reserve.
 
+Curve tables kept whole
+-----------------------
+
+Each probe below ran the flow's synthesis (where it changed), floorplan, placement, clock-tree and
+global-route scripts in a scratch clone of commit e5d6943, with the global route holding back 45% of
+met1 and 35% of met2 (section Global route with more of met1 and met2 held back), so that every figure
+is on that reserve. Probes pA, pB, pD and pE ran on 5 threads a stage, three side by side, and pF on
+7, as the Makefile sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 10 12 24
+
+   * - Placement
+     - Usage
+     - Overflow
+     - Routed estimate setup (ns)
+     - Where the overflow lies (200 um bins, units)
+   * - run of 0c1dc08 (routability cap 0.04 above the uniform density)
+     - 71.97%
+     - 22,326
+     - -4.211
+     - (1000, 0) 1,877, (800, 0) 1,482, (1200, 0) 1,112
+   * - pA: cap 0.08
+     - 72.22%
+     - 20,135
+     - -2.867
+     - (1000, 0) 1,701, (800, 0) 855, (2200, 400) 839
+   * - pD: as pA, with one site of padding each side of every u_degamma and u_regamma cell
+     - 72.56%
+     - 20,642
+     - -2.662
+     - (1000, 0) 1,729, (800, 0) 912, (2200, 400) 844
+   * - pB: cap 0.12, floorplan at 42.2% utilization, padding as pD
+     - 72.40%
+     - 17,645
+     - -2.746
+     - (1000, 0) 1,329, (2400, 200) 726, (2000, 600) 722
+   * - pE: as pB, curve tables kept in synthesis
+     - 59.40%
+     - 1,178
+     - -1.548
+     - (1400, 800) 282, (200, 1000) 145, (200, 800) 120
+   * - pF: cap 0.08, curve tables kept in synthesis (commit 767eb03)
+     - 61.18%
+     - 981
+     - -2.679
+     - (1400, 800) 277, (600, 800) 78, (1000, 1000) 58
+
+Cap 0.12 on the floorplan at 43% failed legalization (``DPL-0036`` on eight input FIFO storage flops),
+and so did pA's first attempt. The padding of pD does not reach the global placer (its movable area
+and routability rounds equal pA's), only legalization, and it did not help. pB's floorplan would put
+the starting utilization further below the specification's 45%, so it is not kept.
+
+The cause lay in the netlist. Listing the congestion report's nets at (1000, 0) um gave 646
+horizontal and 69 vertical edges, nearly all on u_degamma nets, at 32 to 41% cell density. By
+register names, pB's placement had put the knot_slope fields of all three degamma colours together
+at x = 1,300 to 1,550 um, the knot_base fields at 700 to 1,100 um and the knot_x fields at 500 to
+800 um, with each colour's two evaluators up to 800 um apart. In the flattened netlist the tables
+shared their write logic field by field: the D input of knot_base[3] in colour 0, 1 and 2 was an
+o21ai_0 whose B1 input was one net, ``u_degamma/_11417_``, and their A2 inputs shared nets too. So
+the placer gathered each field across colours, and every evaluator drew its 336 knot bits from all
+three places. Kept as its own module, each table has its own write logic: in pE each colour's
+fields lie within about 300 um, beside its evaluators, and the squares under the degamma tables
+carry 1 overflow unit instead of 4,798. Synthesis then gives 108,715 cells (104,686 before), most of
+them nand2 cells that each table's enables now need (+1,538 in u_degamma and +2,074 in u_regamma).
+
+pF is the flow of commit 767eb03: 966,509 um2 of cells after scan, an outline of 2,953.66 x
+1,743.52 um, worst setup +0.016 ns after placement, 3,122 delay buffers ahead of clk_core's leaves
+(5,071 in the run of 0c1dc08) with the latest register at 4.108 ns after balancing (4.397 ns), and
+setup -0.000 ns and hold -0.419 ns after the tree stage's repair. Its remaining overflow lies at the
+band's top under the column gap between the two middle demura banks, as in the run of 0c1dc08. It
+was not routed in detail. A clean-clone run of commit 767eb03 began at 14:18 UTC on 2026-12-28 and
+had not reached detailed routing when this record was written.
+
 Sign-off of the run of 0c1dc08
 ------------------------------
 

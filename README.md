@@ -6,54 +6,27 @@ and peak-luminance gains, accumulates the stress of each 64 x 64 zone, and retur
 cycle to the transmitter. It serves a 1920 x 1080 panel at 60 Hz in sky130 at 82.5 MHz, with nine
 SRAM macros and four clocks, as one flat block, `baselard_pcp`.
 
-The block is **not signed off**. Since release 1.0, commit 1dfd2e3 mends three faults that the
-bench now shows (a whole frame lost after an incomplete frame or a mid-frame stop of clk_rx, the
-first frame after a reset of the receiver dropped, and the memory banks' selects cleared by rst_n
-between clock edges), and commit 5ce3050 asserts that the selects change only at a clock edge
-(section Changes since release 1.0).
+The block is **not signed off**. The delivered layout, whose LEF, Liberty models, SDC files and pin
+order are in `views/`, is the run of commit 0c1dc08, and `make signoff` of commit fe5877c on it gives
+**SIGNOFF OPEN**: 24 checks pass, none fails, and routing, antennas, DRC, LVS, slack, clocks and
+electrical are open, with the figures in the table below. Of the project's checks the floorplan,
+scan shift, reset and timing-model checks pass and the clock check fails. This layout is worse than
+release 1.0's (tag `v1.0`, whose RTL has the three faults mended below) on every open item, because
+its detailed router did not converge below the degamma curve tables.
 
-The mended RTL has one layout: a clean-clone `make gds views` of commit 0c1dc08, placed without the
-screen west of the degamma tables (probe P2), whose views are committed in 174109c. `make signoff`
-of fe5877c on that run's stages, with the timing ECO run again since its inputs changed (its
-`7_eco` repeats the run's byte for byte), ended **SIGNOFF OPEN**: 24 checks passed, among them the
-bench, gate-level simulation of the routed netlist, equivalence, crossings, mutants, coverage,
-power, IR drop, the rebuilt views and all seven deliberate faults, and none failed. (The first
-`make signoff` of this layout, of 174109c, failed crossings on the first scan chain's end, a clk_rx
-word of the input FIFO at scan_out[0]; fe5877c lists it as the last chain's end was listed.) Open are setup
-(-4.171 ns at ss through the regamma curve tables), hold (-1.560 ns at ss on scan-data pins of the
-degamma knot registers), slew on 1,659 pins at ss, clock pin slew (181.0 ps at tt) and two
-port-register spreads, 1,398 antenna nets, 8,535 routing rule violations with 2,495 shorts between
-nets, and the LVS shorts (267) and DRC errors (1,621) at them. Of the project's checks the
-floorplan, scan shift (on the hand-off netlist), reset and timing-model checks pass, and the clock
-check fails (clk_core insertion 6.595 ns and skew 2.344 ns at ss). Records: `runs/mended.rst`,
-sections Run of 0c1dc08 and Sign-off of the run of 0c1dc08; `runs/signoff_mended_excerpt.txt`;
-`runs/signoff.csv`.
-
-This layout is worse than release 1.0's on every open item. Its detailed router did not converge
-below the degamma tables: 5,118 violations after the routing stage, 4,391 after the repair stage
-and 9,111 after the ECO's route (release 1.0: 1,076, 847 and 1,350). A global route that holds back
-more of met1 and met2 puts its overflow where those violations are and shows this placement's
-demand there far above the four signal layers (22,326 units; `runs/mended.rst`, section Global
-route with more of met1 and met2 held back). Release 1.0 (tag `v1.0`, commit 1bb6811; its RTL has
-the three faults) remains the better-routed layout: SIGNOFF OPEN with setup -1.804 ns, hold
--0.743 ns, 1,277 rule violations and 329 shorts (`doc/release_1.0.rst`,
-`runs/signoff_release_excerpt.txt`).
-
-The requirements' hand-off condition (recovery, removal and the restart test met) holds for what
-those checks judge on this layout, but the block is not signed off; the hand-off goes on from this
-routed database, the only one of the current RTL, as the requirements allow. `views/` holds its
-LEF, Liberty models, SDC files and pin order.
+The cause was the netlist: flattened, the curve tables shared their write logic field by field, so
+the placer gathered each field of every colour in one place and every evaluator wired to all of
+them across the band. The flow at this commit keeps each table's hierarchy, and its global route,
+which now holds back 45% of met1 and 35% of met2, overflows by 981 units instead of 22,326 on the
+same reserve (`runs/mended.rst`, section Curve tables kept whole). No layout of this flow has been
+routed in detail or signed off yet, so `views/` and the figures below are still those of the run of
+0c1dc08, and `make signoff` at this commit builds a new layout whose views differ from `views/`.
 
 ![Routed layout of the mended RTL](runs/routed_mended.png)
 
 The picture is drawn by `scripts/layout_picture.py` (as `make routed-picture` runs it) from the
-`7_eco` of the run of 0c1dc08. Release 1.0's layout is drawn in `runs/routed_release.png`, earlier
-layouts in `runs/routed_eco.png` (the fourth run after its ECO), `runs/routed_fourth.png` and
-`runs/routed.png` (commit abd529c), and the placements of the run of 1dfd2e3 and of probe P2 in
-`runs/placed_mended.png` and `runs/placed_mended_p2.png`. The trials not kept are drawn in
-`runs/routed_antenna_trial.png` (antenna repair on the guides) and
-`runs/routed_eco_guides_trial_a.png` and `runs/routed_eco_guides_trial.png` (trials A and B of the
-ECO's routing on old guides, `runs/eco.rst`).
+`7_eco` of the run of 0c1dc08. Pictures of earlier layouts and trials are kept in `runs/` with the
+records that name them.
 
 ## Changes since release 1.0
 
@@ -89,7 +62,7 @@ release 1.0).
 | Reset to known outputs | no control output unknown after reset | 15 outputs known in every sample | `make check-reset`, sign-off of fe5877c | met |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 20 of 20 | sign-off `mutants`, sign-off of fe5877c | met |
 | Coverage | 90% of lines and branches | 99.0% of lines (1,019 of 1,029), 98.6% of branches (437 of 443) | sign-off `coverage`, sign-off of fe5877c | met |
-| Cells | about 38,000 (size check: 114,000 logic cells at most) | 104,686 cells (release 1.0: 100,043) | synthesis of 0c1dc08 | below the size check; 2.7 times the plan, open |
+| Cells | about 38,000 (size check: 114,000 logic cells at most) | 104,686 cells (release 1.0: 100,043); 108,715 with the curve tables kept, in the flow at this commit | synthesis of 0c1dc08 and of 767eb03 | below the size check; 2.7 times the plan, open |
 | Starting utilization | 45% | 43.2% by the floorplan check (release 1.0: 42.9%) | `make check-floorplan`, sign-off of fe5877c | within the check's 3 points; under the target for routability (`runs/routability.rst`) |
 | Outline | near 1.6:1, long side south; 5.26 mm2 at most | 2,953.66 x 1,729.92 um (5.110 mm2), 1.71:1 (release 1.0: 2,953.7 x 1,689.1 um) | floorplan | area met; the aspect is the derived one, as the SRAM rows set the width |
 | Scan | eight chains within 10% | 8 x 1,660 or 1,661 flops, 0.06% spread; `make check-scan` shifts every chain of the hand-off netlist (the views stage's, from `7_eco`) and passes | `make check-scan`, sign-off of fe5877c | met in simulation |
@@ -108,7 +81,7 @@ release 1.0).
 | Slew and capacitance | 1 ns; the Liberty limits | slew over on 1,659 pins at ss (worst 6.497 ns in u_stress), 200 at tt, 100 at ff; capacitance over on 40 pins at ss and 3 at tt (release 1.0: 1,075, 160, 66; 32) | sign-off `electrical`, sign-off of fe5877c | missed |
 | Gate-level simulation | every bench run on the synthesized and the final netlist | all pass | sign-off `gatesim`, sign-off of fe5877c | met |
 | Equivalence | final netlist equal to synthesis and to the RTL | both pass | sign-off `equiv`, `rtl`, sign-off of fe5877c | met |
-| Crossings, structure | every crossing listed and clean | both pass; the first chain's end on an input FIFO word, at scan_out[0], is listed as the last chain's end is (it failed crossings in `make signoff` of 174109c) | sign-off `crossings`, `structure`, sign-off of fe5877c | met |
+| Crossings, structure | every crossing listed and clean | both pass; the first chain's end on an input FIFO word, at scan_out[0], is listed as the last chain's end is | sign-off `crossings`, `structure`, sign-off of fe5877c | met |
 | Parasitics | every net extracted | passes at ss, tt and ff: no net open | sign-off `parasitics`, sign-off of fe5877c | met |
 | Early sign-off | constraints and taps on the placed database | SIGNOFF PARTIAL with no failing item | `make early` (CI trial of c15be19, clean clone, empty HOME) | met |
 | Timing models | each corner's model within its stated tolerance of the block | ss, tt and ff pass; worst setup +0.412 ns at cfg_wvalid (limit 0.727), hold +0.246 ns at cfg_awaddr[4] (limit 0.727), clk_core latency -0.295 ns (limit 0.364), at ss | `make check-model`, sign-off of fe5877c | met |
