@@ -266,6 +266,10 @@ band's top under the column gap between the two middle demura banks, as in the r
 was not routed in detail. A clean-clone run of commit 767eb03 began at 14:18 UTC on 2026-12-28 and
 had not reached detailed routing when this record was written.
 
+``runs/placed_tables.png`` draws pF's placement (its ``3_place.odb`` written out as DEF, drawn by
+``scripts/layout_picture.py``), and ``runs/tables_grt_excerpt.txt`` holds each probe's placement,
+clock-tree and global-route lines.
+
 Sign-off of the run of 0c1dc08
 ------------------------------
 
