@@ -173,14 +173,41 @@ proc clocks_at {name} {
 }
 
 # Find the worst path through a port
+# A set_max_delay without -to also ends paths at pins that lead nowhere in the mode: rst_n reaches
+# the A1 input of each reset synchronizer's test mux, whose arc to the output the func mode's case
+# analysis turns off. Such an end holds no timing check and no port, so no timing model can carry it
+# and the top never times it. Only ends at a check, which have a capture clock, and ends at a port
+# are taken; the ends passed over are counted and the worst of them is named.
 proc worst_path {direction port side} {
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
-    set ends [find_timing_paths $option [get_ports $port] -path_delay $side \
-                  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $ends] == 0} {
-        return {}
+    set count 16
+    while {1} {
+        set ends [find_timing_paths $option [get_ports $port] -path_delay $side \
+                      -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+        set found {}
+        set passed {}
+        foreach end $ends {
+            if {[$end target_clk] ne "NULL" || [[[$end vertex] pin] is_top_level_port]} {
+                set found $end
+                break
+            }
+            lappend passed $end
+        }
+        if {$found ne "" || [llength $ends] < $count} {
+            break
+        }
+        if {$count >= 65536} {
+            error "$port: the first $count $side path ends hold no check and no port"
+        }
+        set count [expr {$count * 4}]
     }
-    return [lindex $ends 0]
+    if {[llength $passed] > 0} {
+        set first [lindex $passed 0]
+        set class [expr {$direction eq "input" ? [dict get {max setup min hold} $side] : "clock-to-output $side"}]
+        say [format "%s %s: %d path ends without a check or port passed over, the worst at %s (slack %.3f)" \
+                 $class $port [llength $passed] [get_full_name [[$first vertex] pin]] [expr {[$first slack] * 1e9}]]
+    }
+    return $found
 }
 
 # Measure every port of the linked design
