@@ -525,6 +525,15 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 108,715
      - 5.150 outline
+   * - 767eb03 (run in a clean clone of a3f7fbf, sign-off of 5ad856d)
+     - views, sign-off
+     - -1.242 sign-off
+     - -21.1 sign-off
+     - -0.095 sign-off
+     - 981
+     - 61 sign-off
+     - 108,715
+     - 5.150 outline
 
 Records
 -------
@@ -543,4 +552,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
-* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, and the probes that kept the curve tables whole (commit 767eb03).
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, the probes that kept the curve tables whole (commit 767eb03), and the run of 767eb03 with its sign-off.

@@ -263,8 +263,7 @@ pF is the flow of commit 767eb03: 966,509 um2 of cells after scan, an outline of
 (5,071 in the run of 0c1dc08) with the latest register at 4.108 ns after balancing (4.397 ns), and
 setup -0.000 ns and hold -0.419 ns after the tree stage's repair. Its remaining overflow lies at the
 band's top under the column gap between the two middle demura banks, as in the run of 0c1dc08. It
-was not routed in detail. A clean-clone run of commit 767eb03 began at 14:18 UTC on 2026-12-28 and
-had not reached detailed routing when this record was written.
+was not routed in detail here; section Run of 767eb03 and its sign-off routes the same flow.
 
 ``runs/placed_tables.png`` draws pF's placement (its ``3_place.odb`` written out as DEF, drawn by
 ``scripts/layout_picture.py``), and ``runs/tables_grt_excerpt.txt`` holds each probe's placement,
@@ -361,3 +360,87 @@ latest clock sinks lie under the degamma tables, where the routing stage already
 (section Run of 0c1dc08), and its worst setup and hold paths run through the curve tables.
 ``runs/signoff_mended_excerpt.txt`` holds the verdict lines and failing items of ``make signoff`` of
 fe5877c.
+
+Run of 767eb03 and its sign-off
+-------------------------------
+
+``make views`` on a clean clone of commit a3f7fbf, whose stage inputs are those of 767eb03 (the
+commits after 767eb03 change only records), with an empty ``build/`` and the locked limits beside
+the clone, from 03:26 UTC on 2026-12-29, 7 threads a stage and 14 for detailed routing. No stage was
+run or stamped by hand. Stage figures, from the flow's logs:
+
+- synthesis (152 s): 108,715 cells; floorplan: 966,509 um2 of standard cells after scan, outline
+  2,953.66 x 1,743.52 um, as probe pF.
+- placement (1,668 s): worst setup +0.016 ns and hold +0.048 ns after repair; eight chains of 1,660
+  or 1,661 flops, 3 lockup latches.
+- clock trees (1,196 s): 3,122 delay buffers ahead of clk_core's leaves, latest register at 4.108
+  ns after balancing; setup -0.000 ns and hold -0.419 ns after the tree stage's repair; shift hold
+  +0.101 ns after its repair.
+- global route (515 s): 981 overflow units (met1 116, met2 480, met3 247, met4 138), 61.18% of the
+  resources, 8.68 m of wire; routed estimate -2.679 ns setup, -0.814 ns hold, 2,806 slew
+  violations. These equal probe pF's.
+- detailed routing (4,945 s on 14 threads): 88,052 violations after iteration 0, then 41,002,
+  37,142, 7,448, 1,524, 668, 448, 376, 315, 290 and 263 after iteration 10 (run of 0c1dc08: 173,958
+  and 5,118; release 1.0: 152,720 and 1,076).
+- routing repair (825 s): 265 violations after its first iteration and 261 after its last.
+- timing ECO (3,413 s), on sign-off's parasitics of ``6_2_route``: func at tt before repair +1.279
+  ns of setup and -0.312 ns of hold; the clock step upsized 52 drivers, added 5 split buffers and
+  11 repeaters on 8 long clock wires, and made 3 clkbuf_2 drivers ahead of the split buffers
+  clkbuf_8; func at ss -2.180 ns of setup and -0.454 ns of hold before repair with 1,895 slew and
+  62 capacitance misses, +0.051 ns of setup after setup repair and +0.130 ns of hold after hold
+  repair (54 slew and 4 capacitance misses left); func at ff hold -0.168 ns to +0.101 ns; shift hold
+  at ss -0.203 ns to +0.384 ns and at ff -0.119 ns to +0.101 ns. These are the ECO's own timer's
+  figures before its route. 1,326 cells were new, resized or moved and 3,066 nets were routed again;
+  the detailed router's counts after each iteration were 28,496, 5,243, 4,460, 614, 234, 222, 193,
+  190, 184 and 180 after iteration 9, where it stops (run of 0c1dc08: 9,111), with no net left
+  without wires. 1,142 nets break the antenna rule, more than the residue of 100 that the step
+  repairs, so no diode went in.
+- views (626 s).
+
+The routing stage converged on this placement: 263 violations after iteration 10 against 5,118 in
+the run of 0c1dc08 and 1,076 in release 1.0. ``runs/routed_tables.png`` draws its ``7_eco``
+(``scripts/layout_picture.py``, as ``make routed-picture`` runs it), and
+``runs/tables_run_excerpt.txt`` holds the stage lines of its logs and the verdict lines of its
+sign-off.
+
+Without a fault, the project's model check failed on these views at ss: the block's worst setup
+path from rst_n ended at the A1 input of a reset synchronizer's test mux, an end of the
+set_max_delay on the asynchronous inputs that holds no check, since the func mode's case analysis
+turns off that input's arc, and no timing model can carry it (block 8.505 ns against the model's
+9.058 ns on views written from ``6_final``, limit 0.364 ns). Commit 5ad856d takes only ends at a
+check or a port; the check then passed at every corner on the views of ``6_final`` and still failed
+on tx_valid's clock-to-output arc cut from the ss model and on rst_n's clk_cfg setup arc raised by
+1 ns (-0.843 ns against 0.727 ns).
+
+The views that the run wrote are committed in ``views/``. ``make signoff`` of 5ad856d then ran in
+the run's clone with those views in ``views/``, from 07:26 UTC. Every stage's inputs were
+unchanged, so each stage kept its database. The project's checks:
+
+- ``make check-floorplan``: passes (43.1% at the floorplan).
+- ``make check-scan``: passes on the hand-off netlist: eight chains of 1,660 or 1,661 flops, 303
+  scan-data pins fed through 124 buffers and 210 delay cells.
+- ``make check-clocks``: fails. At ss, clk_core 10,756 sinks, insertion 4.812 ns and skew 1.135 ns;
+  clk_cfg 4.103 and 0.071 ns; clk_rx 3.260 and 0.203 ns; clk_tx 3.567 and 0.512 ns. At ff all pass
+  (clk_core 1.770 and 0.428 ns). Release 1.0 at ss: clk_core 5.520 and 1.572 ns, clk_cfg 4.596 ns,
+  clk_tx 3.547 and 0.542 ns.
+- ``make check-reset``: passes, no control output unknown at the end of reset.
+- ``make check-model``: passes at ss, tt and ff (ss worst setup +0.376 ns at cfg_awvalid against
+  0.727 ns, hold +0.200 ns at rx_pixel0[16] against 0.404 ns, clk_core latency -0.212 ns against
+  0.364 ns); rst_n's three path ends at the test muxes are named and passed over.
+
+``signoff run`` in that sign-off ended **SIGNOFF FAIL**: 24 checks passed (among them ``bench`` 14
+of 14 items, ``gatesim``, ``equiv``, ``rtl``, ``crossings``, ``mutants`` 30 of 30, ``coverage``
+99.0% of lines and 98.6% of branches, ``parasitics``, ``ir`` 0.079% at 197.3 mW, ``rebuilt`` with
+the run's views, and ``faults`` 7 of 7); ``clocks`` failed on one item only, its pending row,
+under which nothing failed any more (all 19 measured items pass: clock pin slew 140.6 ps at tt
+against 150 ps, port registers within their limits in func and shift); routing, antenna, drc, lvs,
+slack and electrical were open under their pending rows, with the figures that ``signoff/pending``
+gives for this run. The clocks row is taken out of ``signoff/pending`` with these views.
+``signoff run --only clocks`` on the same stages with the row taken out, in the same clone from
+18:44 UTC: ``PASS clocks 19 of 19 items passed``, SIGNOFF PARTIAL (every other check left out).
+
+Against release 1.0 this layout is better on setup, hold, slew and capacitance, routing rule
+violations and shorts, DRC, antennas, LVS shorts, clock pin slew, port registers and clk_core's
+and clk_cfg's insertion, and worse on two rows: 923 wires touch an SRAM's inner met1 (57 in
+release 1.0), where u_stress nets cross the demura SRAMs u_demura_gain_odd and
+u_demura_offset_even, and clk_tx's insertion is 3.567 ns at ss (3.547 ns).
