@@ -534,6 +534,33 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - 61 sign-off
      - 108,715
      - 5.150 outline
+   * - 5baadfe with runs/probes/corridors_gap70.diff at 50 um gaps, probe P1
+     - global route
+     - -2.717 routed estimate
+     - n/a
+     - n/a
+     - 2,026
+     - not routed
+     - 108,715
+     - 5.150 outline
+   * - 5baadfe with runs/probes/gap70.diff, probe V1
+     - global route
+     - -1.994 routed estimate
+     - n/a
+     - n/a
+     - 334
+     - not routed
+     - 108,715
+     - 5.156 outline
+   * - 5baadfe with runs/probes/corridors_gap70.diff, probe V2
+     - global route
+     - -2.607 routed estimate
+     - n/a
+     - n/a
+     - 665
+     - not routed
+     - 108,715
+     - 5.156 outline
 
 Records
 -------
@@ -552,4 +579,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
-* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, the probes that kept the curve tables whole (commit 767eb03), and the run of 767eb03 with its sign-off.
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, the probes that kept the curve tables whole (commit 767eb03), the run of 767eb03 with its sign-off, and the probes of wider column gaps and of repeaters moved into them.

@@ -444,3 +444,51 @@ violations and shorts, DRC, antennas, LVS shorts, clock pin slew, port registers
 and clk_cfg's insertion, and worse on two rows: 923 wires touch an SRAM's inner met1 (57 in
 release 1.0), where u_stress nets cross the demura SRAMs u_demura_gain_odd and
 u_demura_offset_even, and clk_tx's insertion is 3.567 ns at ss (3.547 ns).
+
+Column gaps and repeaters (probes)
+----------------------------------
+
+The router's violations and the wires on the SRAMs' met1 in the run of 767eb03 lie on nets that the
+global route put over the demura SRAMs, on edges with no capacity: its congestion report has 717
+entries, 542 of them on such edges, and 521 units of overflow over the macros on 27 nets. The
+SRAM's LEF obstructs met1, met2 and met3 over the whole macro and met4 over all of it but slivers at
+its supply ring, so a net between the band and the aging channel can pass the row of demura SRAMs
+only in a column gap or an edge channel. The nets over the macros are mostly repeater chains from
+the stress banks' dout1 pins to the stress lanes' read registers: repair_design in the placement
+stage puts their repeaters on a straight line over the demura bank, and legalization moves them to
+the rows above and below it (for example u_stress/wire4541 at 1,029, 1,254 um in the aging channel
+and u_stress/wire4540 at 1,041, 805 um in the band, whose net crosses u_demura_gain_odd).
+
+Three probes were run from the synthesis of the run of 767eb03, each with the clock trees' port
+target changed so that clk_rx's and clk_tx's delay chains aim 0.35 ns under the 3.5 ns limit
+instead of 0.1 ns (the routed clk_tx came out 0.231 ns later than the tree stage's estimate of
+3.336 ns). The patches lie in ``runs/probes/`` (written by ``git diff``; the flow does not use
+them), and each probe ran to global routing with 7 threads a stage:
+
+- P1, repeaters moved into the gaps, column gaps of 50 um (``corridors_gap70.diff`` with
+  ``column_gap`` left at 50): after each placement repair, every net of one driver and one load,
+  one of them a buffer, whose pins lie inside an SRAM's x span and whose y span runs more than 20 um
+  into it, had its buffers moved into the nearer gap, spread 1.84 um apart (263 nets and 394
+  buffers, then 7; 3 nets crossed again after legalization); the tree stage and the ECO did the same
+  after their repairs. Global route: 2,026 overflow units (met1 677, met2 811, met3 377, met4 161)
+  against 981, 1,756 report entries with 1,460 on edges with no capacity, 1,423 units over the
+  macros on 51 nets, setup -2.717 ns at global route. The nets moved into the 50 um gaps filled
+  them, and the global router sent others, among them nets already beside a gap such as
+  u_stress/net4635 (1,447 to 1,458 um), across several macros instead. Stopped at the start of
+  detailed routing.
+- V1, column gaps of 70 um (``gap70.diff``): outline 3,013.46 x 1,710.88 um (5.156 mm2, aspect
+  1.76), band 786.0 um high against 820.5 um, 42.9% at the floorplan (``make check-floorplan``
+  passes); placement setup +0.001 ns and hold +0.048 ns; clk_rx's chain brings its latest register
+  to 3.041 ns and clk_tx's to 3.080 ns for 3.150 ns; after the tree stage's repair setup -0.063 ns
+  and hold -0.509 ns. Global route: **334 overflow units** (met1 9, met2 11, met3 253, met4 61)
+  against 981, 80 report entries with 20 on edges with no capacity (13 of them on one clk_core
+  group net), setup -1.994 ns and hold -0.493 ns at global route against -2.679 and -0.814 ns,
+  3,029 slew violations against 2,806.
+- V2, both (``corridors_gap70.diff``): 279 nets and 405 buffers moved in placement, none crossing
+  after legalization. Global route: 665 overflow units (met1 144, met2 98, met3 340, met4 83), 371
+  entries with 158 on edges with no capacity, setup -2.607 ns.
+
+The gaps' capacity is the cause: at 70 um they carry the stress banks' nets past the demura row, and
+moving repeaters into them only adds to their load. V1's patch is the change that the next run of
+the flow takes; its run, from these stages on, had begun detailed routing when this record was
+written, and no layout of it is signed off or handed off. ``views/`` stays the run of 767eb03.

@@ -18,7 +18,11 @@ the clock check fails (clk_core's insertion and skew, clk_cfg's and clk_tx's ins
 release 1.0 (tag `v1.0`, whose RTL has the three faults mended below) this layout is better on
 setup, hold, slew, routing rule violations, antennas, DRC, LVS shorts and clk_core's and clk_cfg's
 insertion, and sign-off's clock check now passes; it is worse on the wires touching an SRAM's inner
-met1 (923 against 57) and on clk_tx's insertion (3.567 against 3.547 ns).
+met1 (923 against 57) and on clk_tx's insertion (3.567 against 3.547 ns). Those wires are of nets that the
+global route put over the demura SRAMs because the 50 um column gaps lack the capacity to carry the
+stress banks' nets past them; with 70 um gaps a global route overflows by 334 units against 981,
+with 20 report entries over the macros against 542 (probe V1, `runs/mended.rst`, section Column
+gaps and repeaters), but that floorplan has not been routed in detail or signed off.
 
 The flow keeps each curve table's hierarchy in synthesis, so that each table's write logic is placed
 with it (`runs/mended.rst`, section Curve tables kept whole).
