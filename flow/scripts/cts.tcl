@@ -508,11 +508,13 @@ puts "\[stage\] $balance_buffers delay buffers ahead of clk_core's leaves"
 # In the shift mode one test clock drives every tree, and clk_rx and clk_tx reached their registers
 # 2.2 ns before clk_core, so hold repair put delay cells of 1.2 to 1.5 ns each on the input FIFO's
 # read paths, which then missed setup by 7 ns at global routing. A chain of clkbuf_2 ahead of each
-# one's source buffer brings its latest register to 0.1 ns under clk_core's latest, or under the
-# 3.5 ns limit where clk_core is later. Each stage is legalized and timed once inserted, and the next
-# one goes in only where its delay still fits: a fixed 0.17 ns a stage overshot clk_rx by 0.085 ns,
-# because the first stage, driven by the port, is slower, and stages timed where they were inserted,
-# all on the source's site, came out 0.465 ns later once legalization had spread them over 40 um.
+# one's source buffer brings its latest register to 0.1 ns under clk_core's latest, or, where
+# clk_core is later, to 0.35 ns under the 3.5 ns limit, since the routed tree reaches the registers
+# up to 0.25 ns later at ss than the placement's estimate that this stage times. Each stage is
+# legalized and timed once inserted, and the next one goes in only where its delay still fits: a
+# fixed 0.17 ns a stage overshot clk_rx by 0.085 ns, because the first stage, driven by the port, is
+# slower, and stages timed where they were inserted, all on the source's site, came out 0.465 ns
+# later once legalization had spread them over 40 um.
 proc latest_register {clock} {
     sta::worst_slack -max
     set latest 0.0
@@ -523,7 +525,7 @@ proc latest_register {clock} {
 }
 sta::worst_slack -max
 set core_latest [tcl::mathfunc::max {*}[lmap point $balance_points {tcl::mathfunc::max {*}[lmap pin [net_registers [lindex $point 1]] {latest_arrival $pin}]}]]
-set port_target [expr {min($core_latest, 3.5) - 0.1}]
+set port_target [expr {min($core_latest - 0.1, 3.5 - 0.35)}]
 foreach port {clk_rx clk_tx} {
     set port_source ""
     foreach pin [[[$block findBTerm $port] getNet] getITerms] {

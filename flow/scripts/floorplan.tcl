@@ -60,8 +60,11 @@ set macro_area [expr {9 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $hal
 # the gaps and the height from the core area. The aging channel carries only the stress banks' dout1
 # and the channel above the aging-gain bank only the west demura bank's port 0, so both are 40 um,
 # and the band gets the rest: at 80 and 60 um the band was 689 um and overflowed at global routing.
+# The column gaps are 70 um: at 50 um they lacked the capacity for the stress banks' nets, which the
+# global route then put over the demura banks, on edges the macros leave no capacity (981 overflow
+# units at 50 um, 334 at 70 um, runs/mended.rst, section Column gaps and repeaters).
 set edge_channel 30
-set column_gap 50
+set column_gap 70
 set north_channel 40
 set aging_channel 40
 set island_gap 40
