@@ -133,6 +133,20 @@ proc clock_copyable {master_name} {
     return [regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|buf|inv)_\d+$} $master_name]
 }
 
+# Whether a clock net also drives a stage of the tree, a clock buffer, besides its registers
+# On such an inner net the registers sit one stage above the tree's leaves, and their wire made up
+# the missing stage: a copy of the driver beside it on the run of 39d6543 took clk_cfg's one such
+# register, u_axi/cfg_rresp[1], 0.63 ns ahead of the other 255 and clk_cfg's skew to 0.695 ns at
+# ss. There the new driver goes after the original one, at the depth of the leaves' buffers.
+proc drives_tree_stage {net} {
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+        if {[string match {*__clkbuf_*} [get_property [$pin instance] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc repair_clock_pin_slew {} {
     global clock_slew_target clock_cluster_span
     set sinks [clock_sink_pins]
@@ -179,7 +193,7 @@ proc repair_clock_pin_slew {} {
             if {[llength $clusters] == 1 && [llength $pins] == $loads} {
                 set clusters [clock_halves [lindex $clusters 0]]
             }
-            set copy [clock_copyable [[$driver getMaster] getName]]
+            set copy [expr {[clock_copyable [[$driver getMaster] getName]] && ![drives_tree_stage $net]}]
             if {$copy && [llength $pins] == $loads} {
                 # The original driver keeps the last cluster
                 set clusters [lrange $clusters 0 end-1]
@@ -298,5 +312,56 @@ proc repeat_clock_wires {} {
         [format %.2f $clock_wire_target] ns at tt, $added repeaters added"
 }
 
+# Move the roots of register groups to the middle of their input wire
+# The tree builder puts the root buffer of a register group, clkbuf_regs_*, at the group, with the
+# whole wire from the clock source ahead of it. On the run of 39d6543 clk_cfg's, clkbuf_regs_0_,
+# stood 939 um from the divider's source buffer with one buffer as its load: the source buffer
+# drove 0.438 pF with 0.667 ns of slew at ss, and clk_cfg's insertion came to 4.620 ns against
+# 4.0 ns. A root with one load more than 300 um from its driver moves halfway between the two,
+# so that each drives half of the wire.
+set group_root_wire 300.0
+
+proc move_group_roots {} {
+    global group_root_wire
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_regs_* [$inst getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set output [$inst findITerm X]
+        if {[$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0 || $driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        lassign [$input getAvgXY] ok ix iy
+        lassign [[lindex $loads 0] getAvgXY] ok lx ly
+        set wire [ord::dbu_to_microns [expr {abs($ix - $dx) + abs($iy - $dy)}]]
+        if {$wire <= $group_root_wire} {
+            continue
+        }
+        set x [expr {($dx + $lx) / 2}]
+        set y [expr {($dy + $ly) / 2}]
+        puts "\[stage\]   [$inst getName]: [format %.0f $wire] um from [[$driver getInst] getName],\
+            moved to ([format %.1f [ord::dbu_to_microns $x]], [format %.1f [ord::dbu_to_microns $y]]) um"
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "\[stage\] register group roots: $moved moved to the middle of their input wire"
+}
+
 repair_clock_pin_slew
+move_group_roots
 repeat_clock_wires
