@@ -175,10 +175,9 @@ Second review
      - Scan capture is timed in no mode, though one test clock drives all the domains.
      - The shift-mode constraints leave scan_en free and apply no functional false path, so capture
        paths across the domains are timed and repaired for hold.
-     - Shift-mode timing in sign-off's slack check. In ``make signoff`` of 5ad856d it judged the
-       routed layout of the run of 767eb03 in shift mode: hold missed at tt and ff on scan-data pins
-       fed from the regamma knot registers, as in func, and on cfg_bresp[1]'s output at ff (README,
-       Hold row).
+     - Shift-mode timing in sign-off's slack check. In ``make signoff`` of 060eedf it judged the
+       routed layout of the run of 2bbcd31 in shift mode: hold missed at ss, tt and ff on scan-data
+       pins of the degamma knot registers, as in func (README, Hold row).
 
 Floorplan review
 ----------------

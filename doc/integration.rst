@@ -5,11 +5,11 @@ Baselard-PCP is the panel compensation pipeline of the RGBW OLED timing controll
 to the chip's top level as one flat hard block, ``baselard_pcp``, in sky130, with nine SRAM macros,
 about 109,000 standard cells after synthesis and every pin on its south edge. The block is not
 signed off. The views and layout figures here are those of the layout of the current RTL, the run
-of commit 767eb03 (``make views`` of a clean checkout of a3f7fbf, whose stage inputs are those of
-767eb03), signed off by ``make signoff`` of commit 5ad856d (run record Layout of the mended RTL,
-section Run of 767eb03 and its sign-off). Since release 1.0 the RTL
-has changed inside the block, with the same ports, to mend three faults (the README's section
-Changes since release 1.0), and the outline is taller: 2,953.66 x 1,743.52 um. The section Known
+of commit 2bbcd31 (``make views`` of 39d6543 from an empty build folder, with the timing ECO and the
+views run again by 2bbcd31), signed off by ``make signoff`` of commit 060eedf (run record Layout of
+the mended RTL, section Run of 39d6543 and the clock-step mend). Since release 1.0 the RTL has
+changed inside the block, with the same ports, to mend three faults (the README's section Changes
+since release 1.0), and the outline is wider and taller: 3,013.46 x 1,710.88 um. The section Known
 limits lists what is open. The ports and registers are specified in the interface page
 (Baselard-PCP interface), and the design in the specification.
 
@@ -19,7 +19,7 @@ Views
 ``make views`` writes the hand-off views into ``build/flow/views`` from the timing ECO's database
 ``7_eco``, in one OpenROAD session per corner (``flow/scripts/views.tcl``), and ``make gds`` writes
 ``build/flow/7_eco.gds`` (``flow/scripts/gds.py``). The LEF, the Liberty models, the SDC files and
-the pin order of the run of commit 767eb03 are committed under ``views/``. Each file begins with a
+the pin order of the run of commit 2bbcd31 are committed under ``views/``. Each file begins with a
 line that names its generator. The table gives what the hand-off holds.
 
 .. list-table::
@@ -106,9 +106,9 @@ keeps one copy of each.
 Placement and pins
 ------------------
 
-The width is 2,953.66 um, set by four SRAM columns with their channels. The height follows the
-netlist's cell area at the floorplan's utilization (43%). The delivered layout is 2,953.66 x
-1,743.52 um (5.150 mm2) against the limit of 5.26 mm2, as its LEF gives.
+The width is 3,013.46 um, set by four SRAM columns with their 70 um gaps and edge channels. The
+height follows the netlist's cell area at the floorplan's utilization (43%). The delivered layout is
+3,013.46 x 1,710.88 um (5.156 mm2) against the limit of 5.26 mm2, as its LEF gives.
 
 Place the block unrotated (R0), with its south edge facing the receiver, the host bus and the
 transmitter. All 288 signal pins are on that edge, on met2, each 0.28 um wide and 2.0 um deep on the
@@ -179,28 +179,28 @@ below.
      - Limit (ns)
      - State
    * - clk_core
-     - 4.812 / 1.770
-     - 1.135 / 0.428
+     - 5.015 / 1.793
+     - 1.170 / 0.397
      - 3.5
-     - 1.312 ns over at ss; skew over its 0.6 ns limit at ss
+     - 1.515 ns over at ss; skew over its 0.6 ns limit at ss
    * - clk_cfg
-     - 4.103 / 1.450
-     - 0.071 / 0.030
+     - 4.330 / 1.531
+     - 0.122 / 0.046
      - 4.0 from clk_core's pin
-     - 0.103 ns over at ss
+     - 0.330 ns over at ss
    * - clk_rx
-     - 3.260 / 1.213
-     - 0.203 / 0.083
+     - 3.042 / 1.128
+     - 0.146 / 0.057
      - 3.5
      - met
    * - clk_tx
-     - 3.567 / 1.285
-     - 0.512 / 0.168
+     - 3.209 / 1.174
+     - 0.262 / 0.090
      - 3.5
-     - 0.067 ns over at ss
+     - met
 
 These figures are from the project's clock check (``make check-clocks``) in ``make signoff`` of
-commit 5ad856d, on the ``7_eco`` of the run of 767eb03 with the calibre extraction that the views
+commit 060eedf, on the ``7_eco`` of the run of 2bbcd31 with the calibre extraction that the views
 carry. The views' SPEF names the bar as its hierarchy divider, so
 that the clock nets that the tree builder named with a slash (the curve-table leaves, such as
 ``clknet_leaf_17_u_degamma/g_colour[0].u_table.table_clk``) are read with their wires; the previous
@@ -220,8 +220,8 @@ clk_cfg rises at every second rising edge of clk_core, is low while the core is 
 rises at the third clk_core edge after rst_n rises (interface page, section Resets). The
 specification plans the pin to be fed from a leaf of the clk_cfg tree balanced with the AXI4-Lite
 port registers. On the
-views of the run of 767eb03 the clk_cfg pin rises 3.023 ns after the rising edge at clk_core's pin
-at ss, 1.606 ns at tt and 1.040 ns at ff, without derate and with a 10 fF load
+views of the run of 2bbcd31 the clk_cfg pin rises 2.937 ns after the rising edge at clk_core's pin
+at ss, 1.558 ns at tt and 1.015 ns at ff, without derate and with a 10 fF load
 (``flow/scripts/views.tcl``'s log). In scan shift the
 divider is bypassed and the pin carries the test clock.
 
@@ -480,13 +480,13 @@ divider is bypassed.
      - Value and run
    * - Chain lengths
      - 1,660 or 1,661 flops, a spread of 0.06% (placements of the runs of commits 1dfd2e3,
-       0c1dc08 and 767eb03; release 1.0's netlist: 1,533 or 1,534)
+       0c1dc08, 767eb03 and 39d6543; release 1.0's netlist: 1,533 or 1,534)
    * - Lockup latches
      - 3 (same run)
    * - Shift simulation through every chain
      - ``make check-scan`` shifts the hand-off netlist, which the views stage writes from ``7_eco``.
-       On that netlist of the run of commit 767eb03, every chain shifts (``make signoff`` of
-       commit 5ad856d).
+       On that netlist of the run of commit 2bbcd31, every chain shifts (``make signoff`` of
+       commit 060eedf).
 
 The stitch (``flow/scripts/stitch.tcl``) orders the flops by clock domain from west to east and cuts
 the sequence into eight balanced chains. Wherever a chain passes into another domain a lockup latch
@@ -503,9 +503,8 @@ Power
 
 The block has one supply, VDD, returned on VSS, both on the met5 pins. The figures below come from
 sign-off's ``power`` and ``ir`` checks on the ``7_eco`` of the run of 0c1dc08 (``make signoff`` of
-commit fe5877c), the layout delivered before the run of 767eb03. On the delivered layout both checks
-pass in ``make signoff`` of 5ad856d, whose IR logs read a worst drop of 1.26 mV (0.08%) on each
-rail; its power split is not copied here. The power is that of the workload simulated
+commit fe5877c), an earlier layout. On the delivered layout both checks pass in ``make signoff``
+of 060eedf, whose IR check reads a worst drop of 1.26 mV (0.079%) on VDD and 1.21 mV on VSS at 197.8 mW; its power split is not copied here. The power is that of the workload simulated
 on the final netlist with its parasitics, at ss_100C_1v60, with 8 mW charged to each SRAM macro. It
 rests on the SRAM's typical-only model and leaves out glitch power, so the figures are estimates.
 
@@ -538,26 +537,20 @@ macros.
 Known limits
 ------------
 
-The block is not signed off. The figures here come from the ``7_eco`` of the run of 767eb03
-(``make signoff`` of commit 5ad856d; run record Layout of the mended RTL, section Run of 767eb03 and
-its sign-off), whose sign-off verdict and open items are in the README. These open items affect
-integration.
+The block is not signed off. The figures here come from the ``7_eco`` of the run of 2bbcd31
+(``make signoff`` of commit 060eedf; run record Layout of the mended RTL, section Run of 39d6543 and
+the clock-step mend), whose sign-off verdict and open items are in the README. These open items
+affect integration.
 
-* The timing ECO's detailed route stops after iteration 9 with 180 router violations; sign-off
-  counts 190 rule violations and 15 shorts between nets, 189 of the 190 on nets of the stress
-  accumulator routed across the demura SRAMs u_demura_gain_odd and u_demura_offset_even, and 61 DRC
-  errors, 3 LVS shorts (one of which joins VDD and VSS) and 923 wires touching an SRAM's inner met1
-  there. Sign-off's routing, DRC and LVS checks judge them. Release 1.0's layout, of the RTL before
-  the mends, left 1,277 rule violations and 329 shorts.
-* Setup misses by 1.242 ns at ss inside the block, and hold by 0.090 ns at tt and 0.095 ns at ff on
-  scan-data pins fed from the regamma knot registers; hold is met at ss. Recovery and removal are
-  met at every corner in both modes. Slew exceeds 1 ns on 205 pins at ss.
-* clk_core's insertion is 4.812 ns at ss against the 3.5 ns that the port budgets assume, and its
-  skew 1.135 ns; clk_cfg's insertion is 4.103 ns against 4.0 ns and clk_tx's 3.567 ns against 3.5
-  ns. Sign-off's clock check (clock pin slew and port registers) passes.
-* 1,142 nets break the antenna rule.
-* Sign-off DRC and LVS ran with the SRAMs as black boxes and without the density check, so your
-  chip-level DRC and LVS are the first to include the SRAM layout.
+* Setup misses by 1.377 ns at ss inside the block (64 endpoints), and hold by 0.139 ns at ss, 0.162 ns at tt and 0.123 ns at ff on scan-data pins of the degamma knot registers. Recovery and removal are met at every corner in both modes.
+* Slew exceeds 1 ns on 207 pins at ss and 5 at tt, and capacitance its limit on 5 pins at ss.
+* clk_core's insertion is 5.015 ns at ss against the 3.5 ns that the port budgets assume, and
+  its skew 1.170 ns; clk_cfg's insertion is 4.330 ns against 4.0 ns. clk_rx and clk_tx
+  meet their limits. Sign-off's clock check (clock pin slew and port registers) passes.
+* 1,057 nets break the antenna rule.
+* The layout routes clean in sign-off's routing, DRC and LVS checks, but these ran with the SRAMs
+  as black boxes and DRC without the density check, so your chip-level DRC and LVS are the first to
+  include the SRAM layout.
 * The SRAMs have a typical Liberty only, used at every corner with a 10% derate on their timing.
   Every timing figure of a path through a macro, the models at ss and ff wherever a macro lies on a
   path, and the power and IR drop figures are estimates.

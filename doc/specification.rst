@@ -463,13 +463,13 @@ that no macro row divides the logic.
      - Parts from west to east, or south to north (um)
      - Total (um)
    * - x
-     - 5.5 margin, 30 edge channel, then four times 683.1 macro with 50 column gaps between them,
+     - 5.5 margin, 30 edge channel, then four times 683.1 macro with 70 column gaps between them,
        30 edge channel, 5.5 margin
-     - 2,953.7
+     - 3,013.5
    * - y
-     - 5.4 margin, 765.3 band, 416.54 lower row, 38.9 aging channel, 416.54 upper row, 41.0 north
+     - 5.4 margin, 786.0 band, 416.54 lower row, 38.9 aging channel, 416.54 upper row, 42.1 north
        channel, 5.4 margin
-     - 1,689.1
+     - 1,710.9
 
 The upper row holds the four stress banks, mirrored about x, so that dout1 faces the aging channel
 and port 0's data and mask face the north channel. Port 1's address and csb1 stay on the east face
@@ -482,7 +482,9 @@ south edge, so the input pins and the input FIFO keep the corner below it.
 Soft blockages keep the global placer out of the column gaps, the edge channels, the aging channel,
 the channel above the aging-gain bank and the north channel, so that these carry only the macros' nets
 and the buffers that repair puts on them. The stress lanes therefore stand in the band under the
-column gaps, and the stress banks' nets reach them through the gaps. A first layout of three rows
+column gaps, and the stress banks' nets reach them through the gaps. The gaps are 70 um wide, since
+the macros leave no routing capacity over them below met5: at 50 um the global route put the stress
+banks' nets over the demura banks, where they shorted against the SRAMs' met1. A first layout of three rows
 and three columns with logic in every channel overflowed global routing by 31,140 tracks, and an
 early version of this one with logic in the aging channel overflowed where that logic's wires crossed
 the lower row (see the runs' routing records).
@@ -493,11 +495,11 @@ points, and the floorplan script derives the outline from its own figure, so a l
 RTL moves the outline with it. The script uses 43%: the channels of the macro stack count as free
 core but hold no logic, and at 45% the trimmed netlist's band was 730.8 um high and its detailed
 routing did not converge (see the runs' routability record). The script sums the synthesized cells,
-each flop with the area of the scan flop that replaces it (0.90 mm2 on the netlist of commit
-7409042), and divides by 43% less the taps' share of the rows (1.6%), which gives 2.17 mm2 of free
-core. With the macros and their 10 um halos the core comes to 4.94 mm2. The column gaps fix the
-width at 2,942.6 um, rounded up to whole sites, and the core area the height at 1,678.2 um, an
-aspect of 1.75. Each macro row is then moved by a few microns so that its top edge lies about 0.8 um above a
+each flop with the area of the scan flop that replaces it (0.97 mm2 on the netlist of commit
+767eb03 and later), and divides by 43% less the taps' share of the rows (1.6%), which gives 2.34 mm2
+of free core. With the macros and their 10 um halos the core comes to 5.10 mm2. The column gaps fix
+the width at 3,002.4 um, rounded up to whole sites, and the core area the height at 1,700.0 um, an
+aspect of 1.77. Each macro row is then moved by a few microns so that its top edge lies about 0.8 um above a
 multiple of 6.9 um, where SRAM rows route well in this kit. The die adds a margin of 5.52 um in x and
 5.44 um in y round the core, so that the rails of the edge rows stay inside it.
 

@@ -561,6 +561,24 @@ unless the row says sign-off. Records of the runs that decided something are lin
      - not routed
      - 108,715
      - 5.156 outline
+   * - 39d6543 (make views from an empty build folder, sign-off of 39d6543)
+     - views, sign-off
+     - -1.490 sign-off
+     - -24.2 sign-off
+     - -0.190 sign-off
+     - 334
+     - 0 sign-off
+     - 108,715
+     - 5.156 outline
+   * - 2bbcd31 (ECO and views of 39d6543's run again, sign-off of 060eedf)
+     - views, sign-off
+     - -1.377 sign-off
+     - -24.26 sign-off
+     - -0.162 sign-off
+     - 334
+     - 0 sign-off
+     - 108,715
+     - 5.156 outline
 
 Records
 -------
@@ -579,4 +597,4 @@ Records
 * ``correlation.rst``: the wire values fitted to sign-off's extraction, and the flow against sign-off.
 * ``closure.rst``: the runs of the trimmed netlist: the first, which overflowed at global routing, the second with the screened placement and the own tree, the third on the taller band with the reset trees, which routed, and the fourth with the curve tables screened.
 * ``signoff_6_final.rst``: sign-off of the third run's routing-stage database.
-* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, the probes that kept the curve tables whole (commit 767eb03), the run of 767eb03 with its sign-off, and the probes of wider column gaps and of repeaters moved into them.
+* ``mended.rst``: the first run of the mended RTL (commit 1dfd2e3), the placement probes that followed it, the run of commit 0c1dc08 with placement P2 and its sign-off, and a global route of that placement with more of met1 and met2 held back, the probes that kept the curve tables whole (commit 767eb03), the run of 767eb03 with its sign-off, the probes of wider column gaps and of repeaters moved into them, and the run of 39d6543 with 70 um gaps, the clock-step mend of 2bbcd31 and their sign-offs.

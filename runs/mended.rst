@@ -489,6 +489,81 @@ them), and each probe ran to global routing with 7 threads a stage:
   entries with 158 on edges with no capacity, setup -2.607 ns.
 
 The gaps' capacity is the cause: at 70 um they carry the stress banks' nets past the demura row, and
-moving repeaters into them only adds to their load. V1's patch is the change that the next run of
-the flow takes; its run, from these stages on, had begun detailed routing when this record was
-written, and no layout of it is signed off or handed off. ``views/`` stays the run of 767eb03.
+moving repeaters into them only adds to their load. Commit 39d6543 takes V1's patch into the flow
+(section Run of 39d6543 and the clock-step mend).
+
+Run of 39d6543 and the clock-step mend
+--------------------------------------
+
+``make views`` of commit 39d6543, whose flow takes probe V1's patch (``column_gap`` 70 um, and the
+clk_rx and clk_tx chains aimed 0.35 ns under 3.5 ns), from an empty ``build/`` from 14:20 UTC on
+2026-12-30, 7 threads a stage and 14 for detailed routing. No stage was run or stamped by hand.
+Stage figures, from the flow's logs (``runs/gap70_run_excerpt.txt``):
+
+- synthesis (102 s): 108,715 cells; floorplan: outline 3,013.46 x 1,710.88 um, aspect 1.76, band
+  786.0 um, as probe V1.
+- placement (921 s): worst setup +0.001 ns and hold +0.048 ns; eight chains of 1,660 or 1,661
+  flops, 3 lockup latches.
+- clock trees (750 s): 3,155 delay buffers ahead of clk_core's leaves; clk_rx's latest register at
+  3.041 ns and clk_tx's at 3.080 ns for 3.150 ns; setup -0.063 ns and hold -0.509 ns after repair.
+- global route (259 s): **334 overflow units** (met1 9, met2 11, met3 253, met4 61), 59.27% of
+  the resources; routed estimate -1.994 ns setup, -0.493 ns hold, 3,029 slew violations. These
+  equal probe V1's.
+- detailed routing (2,362 s on 14 threads): 88,906 violations after iteration 0, then 42,162,
+  38,923, 8,647, 1,406, 189, 46, 22, 11, 11 and **0** after iteration 10 (run of 767eb03: 263).
+- routing repair (319 s): 0 violations.
+- timing ECO (1,471 s): func at tt +2.953 ns of setup before repair; the clock step upsized 49
+  drivers, added 3 copies of drivers and 2 repeaters; func at ss -1.565 ns of setup and -0.343 ns
+  of hold before repair, +0.100 ns and +0.101 ns after (the ECO's own timer, before its route);
+  1,493 cells new, resized or moved, 3,486 nets routed again, 0 violations after its route;
+  1,058 nets over the antenna rule, more than the 100 it repairs, so no diode went in.
+- views (307 s).
+
+``make signoff`` of 39d6543 in a clean clone on these stages, from 16:22 UTC, ended **SIGNOFF
+FAIL**: 25 checks passed, among them ``clocks`` (19 of 19 items); ``routing``, ``drc`` and ``lvs``
+failed only on their pending rows, under which nothing failed: 0 router violations, 0 shorts and no
+open net, 0 DRC errors (SRAMs as black boxes, density not checked), and LVS clean with 0 faults at
+the SRAMs' edges (no wire on an SRAM's inner met1; run of 767eb03: 923); ``slack`` (setup -1.490
+ns at ss, hold -0.190, -0.188 and -0.139 ns at ss, tt and ff), ``electrical`` (211 slew pins at ss,
+4 at tt, 4 capacitance pins at ss) and ``antenna`` (1,058 nets) were open. Of the project's checks,
+the floorplan (42.9%), scan, reset and model checks passed and the clock check failed: at ss
+clk_core 5.022 ns and 1.172 ns, clk_cfg 4.620 ns and **0.695 ns** of skew, clk_rx 3.043 and 0.147
+ns, clk_tx **3.160** and 0.216 ns. clk_tx met its target, but clk_cfg's insertion was 0.024 ns over
+release 1.0's 4.596 ns and its skew over 0.6 ns.
+
+The probe ``runs/probes/cfg_sinks.tcl`` lists clk_cfg's register clock pins by arrival with the
+buffers ahead of each. It read two causes on the ``7_eco``:
+
+- one register, u_axi/cfg_rresp[1] at (1,865, 8) um, hung on an inner net of clk_cfg's tree
+  (clknet_1_1__leaf_net445_regs, which drives ten leaf buffers), so its wire stood for the missing
+  leaf stage. The ECO's clock pin slew repair gave it a copy of that net's driver beside the
+  driver, and it then arrived at 3.704 ns against 4.334 to 4.399 ns for the other 255.
+- clk_cfg's register-group root, clkbuf_regs_0_, stood 939 um from the divider's source buffer
+  with one buffer as its load, so the source buffer drove the whole wire: 0.438 pF, 0.667 ns of
+  slew and 0.758 ns at ss, and the root itself 0.479 ns with that slew.
+
+Commit 2bbcd31 changes the ECO's clock step (``flow/scripts/eco_clock.tcl``): on a net that also
+drives clock buffers the new driver goes after the original one, at the depth of the leaves'
+buffers, and a clkbuf_regs_* root with one load more than 300 um from its driver moves halfway
+between the two (here clkbuf_regs_0_ to 1,157.5, 77.3 um). The ECO and the views ran again from the
+same ``6_2_route`` (1,700 s and 363 s): the same repairs up to the clock step's splits, +0.100 ns of
+setup and +0.101 ns of hold at ss before its route, 1,585 cells new, resized or moved, 3,663 nets
+routed again, 0 violations after its route, 1,057 nets over the antenna rule. ``make
+check-clocks`` on its ``7_eco``: at ss clk_core 5.015 and 1.170 ns, clk_cfg **4.330** and **0.122**
+ns, clk_rx 3.042 and 0.146 ns, clk_tx **3.209** and 0.262 ns; at ff all pass. ``views/`` holds the
+views of this rerun, and ``runs/routed_gap70.png`` draws its ``7_eco`` (``scripts/layout_picture.py``
+as ``make routed-picture`` runs it, written under this name).
+
+``make signoff`` of 060eedf, whose stages are those of 2bbcd31 and whose pending rows for routing,
+DRC and LVS are taken out, ran in a clean clone on these stages from 18:40 UTC and ended **SIGNOFF
+OPEN**: 28 checks passed, among them ``routing`` (0 rule violations, 0 shorts, no net open),
+``drc`` (0 errors), ``lvs`` (0 shorts, 0 opens, 0 faults at the SRAMs' edges), ``clocks`` (19 of 19
+items), ``bench`` 14 of 14, ``gatesim``, ``equiv``, ``rtl``, ``mutants``, ``coverage`` (99.0% of
+lines, 98.6% of branches), ``ir`` (0.079% on VDD at 197.8 mW) and ``faults`` 7 of 7; ``slack``
+(setup -1.377 ns at ss with 64 endpoints; hold -0.139, -0.162 and -0.123 ns at ss, tt and ff),
+``electrical`` (207 slew pins at ss, 5 at tt, 5 capacitance pins at ss) and ``antenna`` (1,057
+nets) were open under their pending rows. The project's checks: floorplan (42.9%), scan (eight
+chains of 1,660 or 1,661 flops), reset and model (ss worst setup +0.346 ns at cfg_awvalid) passed;
+the clock check failed on clk_core (5.015 ns, 1.170 ns of skew) and clk_cfg's insertion (4.330 ns),
+with the figures above. Against release 1.0 every row that it missed is better, and clk_tx (3.209
+ns) and the wires on the SRAMs' met1 (none) meet their targets.
